@@ -1,0 +1,46 @@
+{
+  "top": "kippen_hcb",
+  "files": [
+    "rtl/common/hcb_pkg.sv",
+    "rtl/common/hcb_clock_gate.sv",
+    "rtl/slice/hcb_bank_ram.sv",
+    "rtl/slice/hcb_write_router.sv",
+    "rtl/slice/hcb_bank.sv",
+    "rtl/slice/hcb_commit.sv",
+    "rtl/slice/hcb_read_engine.sv",
+    "rtl/slice/hcb_drain.sv",
+    "rtl/slice/hcb_slice.sv",
+    "rtl/top/hcb_reset_sync.sv",
+    "rtl/top/hcb_ingress.sv",
+    "rtl/top/hcb_deinterleave.sv",
+    "rtl/top/hcb_address.sv",
+    "rtl/top/hcb_align.sv",
+    "rtl/top/hcb_crossbar.sv",
+    "rtl/top/hcb_allocator.sv",
+    "rtl/top/hcb_tracker.sv",
+    "rtl/top/hcb_prior_ram.sv",
+    "rtl/top/hcb_prior_buffer.sv",
+    "rtl/top/hcb_readout.sv",
+    "rtl/top/hcb_egress.sv",
+    "rtl/top/hcb_csr.sv",
+    "rtl/top/kippen_hcb.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.678168, "target_ns": 0.678168}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "kippen_hcb_tb",
+    "files": ["tb/hcb_tb_pkg.sv", "tb/hcb_ref_model.sv", "tb/kippen_hcb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=latency"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/hcb_ref_model.sv",
+  "macros": ["fakeram_256x64", "fakeram7_256x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/kippen_hcb/config.tcl", "sdc": ["constraints/kippen_hcb/func.sdc"]},
+  "goal": {"figure": "bench_llr_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

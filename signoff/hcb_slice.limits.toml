@@ -1,0 +1,27 @@
+kind = "block"
+kit = "asap7"
+cells = 120000
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.678168
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.020]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[limits]
+ir_drop_pct = 1.0
+
+[power]
+macro_mw.fakeram_256x64 = 4.0
