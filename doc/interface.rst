@@ -514,15 +514,10 @@ does not know its own position.
      - in
      - 1
      - readout command of one accepted codeblock, in codeblock order
-   * - ``read_base``, ``read_groups``, ``read_first``
+   * - ``read_base``, ``read_groups``
      - in
-     - 11, 9, 9
-     - first ring group of the region, number of groups, first group of the
-       output range
-   * - ``read_ncb``, ``read_filler_start``, ``read_filler_count``
-     - in
-     - 15, 15, 15
-     - Ncb and filler range, for padding and filler lanes
+     - 11, 9
+     - first ring group of the region and number of groups
    * - ``release_valid``
      - in
      - 1
@@ -531,6 +526,11 @@ does not know its own position.
      - in
      - 128
      - the prior LLRs of this slice's two words of that group
+   * - ``release_filler``, ``release_zero``
+     - in
+     - 16, 16
+     - lanes of the two words that are filler (sent as +127) or at or
+       beyond Ncb (sent as 0), half 0 in bits 7:0
    * - ``drain_valid``, ``drain_data``
      - out
      - 1, 128

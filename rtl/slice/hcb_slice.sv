@@ -25,14 +25,12 @@ module hcb_slice
   input  logic                                 read_valid,
   input  logic [GROUP_BITS-1:0]                read_base,
   input  logic [RANGE_BITS-1:0]                read_groups,
-  input  logic [RANGE_BITS-1:0]                read_first,
-  input  logic [POS_BITS-1:0]                  read_ncb,
-  input  logic [POS_BITS-1:0]                  read_filler_start,
-  input  logic [POS_BITS-1:0]                  read_filler_count,
 
-  // drain one group, with its prior words
+  // drain one group, with its prior words and lane flags
   input  logic                                 release_valid,
   input  logic [DRAIN_BITS-1:0]                prior_data,
+  input  logic [2*WORD_LLRS-1:0]               release_filler,
+  input  logic [2*WORD_LLRS-1:0]               release_zero,
 
   // combined group
   output logic                                 drain_valid,
