@@ -1,0 +1,3 @@
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 20.0 [get_clocks clk]
+set_clock_uncertainty -hold 8.0 [get_clocks clk]

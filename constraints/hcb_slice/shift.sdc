@@ -1,0 +1,17 @@
+set timing_mode shift
+set clock_period 4000.0
+set constraints_dir [file dirname [info script]]
+
+source [file join $constraints_dir clock.sdc]
+source [file join $constraints_dir derate.sdc]
+source [file join $constraints_dir boundary.sdc]
+
+source [file join $constraints_dir reset.sdc]
+source [file join $constraints_dir write.sdc]
+source [file join $constraints_dir marker.sdc]
+source [file join $constraints_dir credit.sdc]
+source [file join $constraints_dir commit.sdc]
+source [file join $constraints_dir read.sdc]
+source [file join $constraints_dir release.sdc]
+source [file join $constraints_dir drain.sdc]
+source [file join $constraints_dir test.sdc]
