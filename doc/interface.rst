@@ -168,8 +168,8 @@ A codeblock header is accepted only if every condition below holds, with
 #. If F is nonzero, ``Fs + F`` is at most Ncb.
 #. k0 is below Ncb and does not lie in the filler range.
 #. E is nonzero, a multiple of Qm, at most 101,376 and at most ``8 Nc``.
-#. The output range has at least one group and ends at or before group
-   ``ceil(Ncb/64)``.
+#. The output range has at least one group, and its first group plus its
+   number of groups is at most ``ceil(Ncb/64)``.
 #. The output range holds every position that this transmission reads (see
    `Positions`_) and every filler position.
 
@@ -250,7 +250,10 @@ carries position ``64 (first + b) + l``, whose value is
   to -127 to +127. The prior LLR is 0 when the codeblock has no prior or its
   prior failed.
 
-The decoder takes positions outside the output range as zero.
+The decoder takes positions outside the output range as zero. The sender
+must choose the output range to hold every position that an earlier
+transmission of the codeblock covered, because prior LLRs outside the range
+are neither combined nor written back. The header checks cannot detect this.
 
 Prior packets
 -------------
@@ -263,7 +266,10 @@ Ncb are ignored. ``s_prior_tuser[7:0]`` carries the codeblock identifier on
 every beat, ``s_prior_tuser[8]`` is high on the first beat only, and
 ``s_prior_tlast`` is high on the last beat only.
 
-Packets are buffered whole before use. The buffer holds 512 beats, and a
+Codeblocks in flight with the prior flag set must carry different
+identifiers. A prior packet may be sent before its codeblock's header, and
+buffered packets are kept while no codeblock waits for a prior. Packets are
+buffered whole before use. The buffer holds 512 beats, and a
 packet of more than 396 beats is cut after beat 396 and is malformed. A beat
 with the start bit high always begins a new packet, and the packet it cuts
 short is malformed. A beat without the start bit outside a packet is dropped.
@@ -282,10 +288,12 @@ handled as follows:
    * - identifier of the waiting codeblock, wrong length or malformed
      - the packet is discarded, the codeblock is combined with zero and
        flagged as a prior error
-   * - identifier of a later accepted codeblock with its prior flag set
+   * - identifier of a later codeblock whose header has been accepted and
+       whose prior flag is set
      - the packet is kept, and the waiting codeblock is combined with zero
        and flagged as a prior error
-   * - any other identifier (a finished, rejected or unknown codeblock)
+   * - any other identifier (a finished, rejected or unknown codeblock, or
+       one whose header has not been accepted yet)
      - the packet is discarded, and the waiting codeblock keeps waiting
 
 A packet with the waiting codeblock's identifier is used only once its last
@@ -405,12 +413,14 @@ read out.
 
 The write latency of a word counts from the edge that accepts the beat
 supplying its last LLR to the edge at which its bank samples the write. It is
-exactly 10 cycles for every bank of every slice when no other traffic is in
-flight. The early-decode latency counts from the edge that accepts a
+exactly 10 cycles for every bank of every slice for a word that waits for no
+queue entry, port or bank cycle. A codeblock of a single word, sent when no
+other traffic is in flight, never waits. The early-decode latency counts from the edge that accepts a
 codeblock's last LLR beat to the edge that transfers its first beat on
 ``m_dec``. It is exactly 20 cycles when no other traffic is in flight,
-``m_dec_tready`` is high, and the codeblock has no prior or its prior packet
-has already arrived whole.
+``m_dec_tready`` is high, and the codeblock has no prior or the last beat of
+its prior packet was transferred no later than the codeblock's last LLR
+beat.
 
 Reset
 -----
@@ -422,8 +432,8 @@ on ``m_dec`` or ``m_wb`` ends without ``tlast``. Reset empties the tracker,
 the ring, every queue and the prior buffer, clears the counters and
 ``SCRATCH``, and sets ``PRIOR_TIMEOUT`` to 1024. After ``rst_n`` rises,
 ``s_prior_tready`` rises within 8 cycles and ``s_llr_tready`` within 300
-cycles, once every bank has been cleared. The first beat on ``s_llr`` after
-reset must be a header.
+cycles, once every bank has been cleared. A first beat on ``s_llr`` after
+reset that is not a header is dropped as an LLR beat outside any packet.
 
 Where requests meet
 -------------------
