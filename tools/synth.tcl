@@ -95,5 +95,5 @@ dict for {name value} $counts {
 }
 puts $summary [format "%-16s %.1f" slvt_percent [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts total])}]]
 puts $summary [format "%-16s %.1f" cell_area_um2 $area]
-puts $summary [format "%-16s %.1f" worst_slack_ps [worst_slack -max]]
+puts $summary [format "%-16s %.1f" unrepaired_slack_ps [worst_slack -max]]
 close $summary

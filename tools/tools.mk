@@ -60,6 +60,7 @@ $(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.sha
 	SYNTH_BLACKBOX="" SYNTH_VIEWS="" SYNTH_THREADS=$(SYNTH_THREADS) \
 	LIB_DIR=$(LIB_DIR) LEF_DIR=$(LEF_DIR) SIGNOFF_HELPER_DIR=$(SIGNOFF_HELPER_DIR) \
 	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@sed -n 's/.*\[FLOW-040\] /estimate         /p' $(@D)/synth.log >> $(@D)/summary.txt
 	@cat $(@D)/summary.txt
 
 $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha
@@ -68,4 +69,5 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha
 	SYNTH_BLACKBOX="$(TOP_BLACKBOX)" SYNTH_VIEWS="$(TOP_VIEWS)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	LIB_DIR=$(LIB_DIR) LEF_DIR=$(LEF_DIR) SIGNOFF_HELPER_DIR=$(SIGNOFF_HELPER_DIR) \
 	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@sed -n 's/.*\[FLOW-040\] /estimate         /p' $(@D)/synth.log >> $(@D)/summary.txt
 	@cat $(@D)/summary.txt
