@@ -47,6 +47,9 @@ set_clock_gating
 link_design $top
 read_sdc -read_dir $::env(SIGNOFF_HELPER_DIR) $::env(SYNTH_SDC)
 
+# port delays count from the mean register clock arrival, so no tree latency is charged to port paths
+set_clock_latency 0 [all_clocks]
+
 synthesize -stages $out/stages
 
 write_netlist $out/synth.v
