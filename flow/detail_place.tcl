@@ -1,0 +1,11 @@
+source [file dirname [info script]]/common.tcl
+load_stage 6_scan_stitch
+
+set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+save_stage 7_detail_place
