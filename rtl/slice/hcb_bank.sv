@@ -50,8 +50,8 @@ module hcb_bank
   logic [ROW_BITS-1:0]                   readout_clear_row;
 
   logic                                  head_reads;
-  logic                                  port_busy_now;
-  logic                                  port_busy_later;
+  logic                                  word_blocked;
+  logic                                  read_blocked;
   logic                                  issue_word;
   logic                                  update_read;
 
@@ -64,18 +64,16 @@ module hcb_bank
 
   logic                                  stage2_word;
   logic                                  stage2_clk;
-  logic                                  stage2_plain;
-  logic                                  stage2_forward;
   logic [ROW_BITS-1:0]                   stage2_row;
   logic [WORD_LLRS-1:0]                  stage2_mask;
   logic [WORD_BITS-1:0]                  stage2_data;
   logic [WORD_BITS-1:0]                  stage2_result;
 
-  logic                                  read_done;
+  logic                                  forward;
+  logic                                  old_enable;
   logic                                  old_clk;
+  logic [WORD_BITS-1:0]                  old_next;
   logic [WORD_BITS-1:0]                  old_word;
-  logic                                  forward_clk;
-  logic [WORD_BITS-1:0]                  forward_word;
 
   logic                                  ram_enable;
   logic                                  ram_write;
@@ -133,12 +131,13 @@ module hcb_bank
   // issue
   // An update that reads needs the port now and two edges later, a plain
   // write only two edges later. Readout tokens are seen two cycles ahead,
-  // so no write is ever scheduled into a readout slot.
+  // so no write is ever scheduled into a readout slot. A plain write also
+  // waits out a readout read, because both load the old word at the next edge.
   assign head = entries[read_slot];
   assign head_reads = head.word && !head.plain;
-  assign port_busy_now = readout_stage[2] || readout_stage[3] || stage2_word;
-  assign port_busy_later = readout_stage[0] || readout_stage[1];
-  assign entry_issue = fill != '0 && !clearing && !(head_reads && port_busy_now) && !(head.word && port_busy_later);
+  assign word_blocked = readout_stage[0] || readout_stage[1] || readout_stage[2];
+  assign read_blocked = readout_stage[3] || stage2_word;
+  assign entry_issue = fill != '0 && !clearing && !(head.word && word_blocked) && !(head_reads && read_blocked);
   assign marker_issue = entry_issue && head.marker;
   assign issue_word = entry_issue && head.word;
   assign update_read = entry_issue && head_reads;
@@ -182,57 +181,48 @@ module hcb_bank
     .gated_clk (stage2_clk)
   );
 
-  // The read of the word in stage 1 missed the write that stage 2 makes at
-  // this edge, so a match takes that result instead of the RAM output.
   always_ff @(posedge stage2_clk) begin
-    stage2_plain <= stage1_plain;
     stage2_row <= stage1_row;
     stage2_mask <= stage1_mask;
     stage2_data <= stage1_data;
-    stage2_forward <= stage2_word && stage2_row == stage1_row;
   end
 
   always_comb begin
     for (int lane = 0; lane < WORD_LLRS; lane++) begin
-      logic signed [LLR_BITS-1:0] base;
-      if (stage2_plain) begin
-        base = '0;
-      end else if (stage2_forward) begin
-        base = forward_word[lane*LLR_BITS +: LLR_BITS];
-      end else begin
-        base = old_word[lane*LLR_BITS +: LLR_BITS];
-      end
       if (stage2_mask[lane]) begin
-        stage2_result[lane*LLR_BITS +: LLR_BITS] = saturate_add(base, stage2_data[lane*LLR_BITS +: LLR_BITS]);
+        stage2_result[lane*LLR_BITS +: LLR_BITS] = saturate_add(old_word[lane*LLR_BITS +: LLR_BITS], stage2_data[lane*LLR_BITS +: LLR_BITS]);
       end else begin
-        stage2_result[lane*LLR_BITS +: LLR_BITS] = base;
+        stage2_result[lane*LLR_BITS +: LLR_BITS] = old_word[lane*LLR_BITS +: LLR_BITS];
       end
     end
   end
 
-  // read data, for updates and readout
-  assign read_done = (stage1_word && !stage1_plain) || readout_stage[3];
+  // old word, for updates and readout
+  // The read of an update in stage 1 missed the write that stage 2 makes at
+  // this edge, so a match takes that result instead of the RAM output. A
+  // plain write starts from zero.
+  assign forward = stage2_word && stage2_row == stage1_row;
+  assign old_enable = stage1_word || readout_stage[3];
+
+  always_comb begin
+    if (stage1_word && stage1_plain) begin
+      old_next = '0;
+    end else if (stage1_word && forward) begin
+      old_next = stage2_result;
+    end else begin
+      old_next = ram_read_data;
+    end
+  end
 
   hcb_clock_gate u_old_gate (
     .clk       (clk),
-    .enable    (read_done),
+    .enable    (old_enable),
     .scan_en   (scan_en),
     .gated_clk (old_clk)
   );
 
   always_ff @(posedge old_clk) begin
-    old_word <= ram_read_data;
-  end
-
-  hcb_clock_gate u_forward_gate (
-    .clk       (clk),
-    .enable    (stage2_word),
-    .scan_en   (scan_en),
-    .gated_clk (forward_clk)
-  );
-
-  always_ff @(posedge forward_clk) begin
-    forward_word <= stage2_result;
+    old_word <= old_next;
   end
 
   // readout token
