@@ -39,10 +39,13 @@ set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$c
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
 # congestion by global route
-tee -file $reports/global_route.log -variable route_log {
-  global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
-}
+tee -file $reports/global_route.log -variable route_log \
+  [list global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose]
+tee -file $reports/routability.log -variable forecast_log \
+  [list check_routability -allow_congestion -report_file $reports/crowded.rpt]
 set overflow [lindex [regexp -all -inline -line {Overflow: (\d+) tracks} $route_log] end]
+set forecast NA
+regexp {leaves (\d+) violations} $forecast_log -> forecast
 set hot_share [lindex [regexp -inline {([0-9.]+)% of the die is above 100%} $route_log] 1]
 
 set summary [open $reports/layout_summary.txt w]
@@ -52,5 +55,6 @@ puts $summary "core_area_um2 [format %.1f $core_area]"
 puts $summary "utilization_pct [format %.2f $utilization]"
 puts $summary "overflow_tracks $overflow"
 puts $summary "die_share_over_capacity_pct $hot_share"
+puts $summary "forecast_route_violations $forecast"
 close $summary
 puts [exec cat $reports/func_summary.txt $reports/layout_summary.txt]

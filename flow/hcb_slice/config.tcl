@@ -26,6 +26,7 @@ set pin_layer M5
 set pin_pitch_tracks 4
 set pin_groups {write_* marker_valid credit_return* commit_valid read_* release_valid prior_data* release_* drain_* rst_n scan_*}
 set clock_port clk
+set pin_access_depth 0.5
 
 # scan
 set scan_chains 4
