@@ -39,12 +39,11 @@ set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$c
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
 # congestion by global route
-tee -file $reports/global_route.log -variable route_log \
+tee -variable route_log \
   [list global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose]
-tee -file $reports/routability.log -variable forecast_log \
-  [list check_routability -allow_congestion -report_file $reports/crowded.rpt]
+tee -variable forecast_log [list check_routability -allow_congestion -report_file $reports/crowded.rpt]
 set overflow [lindex [regexp -all -inline -line {Overflow: (\d+) tracks} $route_log] end]
-set forecast NA
+set forecast [expr {[string match "*will route*" $forecast_log] ? 0 : "NA"}]
 regexp {leaves (\d+) violations} $forecast_log -> forecast
 set hot_share [lindex [regexp -inline {([0-9.]+)% of the die is above 100%} $route_log] 1]
 
