@@ -41,6 +41,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# the layout swaps every flop for its scan twin, whose input mux costs about 18 ps on each path,
+# so synthesis aims at 96% of the period
+set_layout_estimate -figures {aim 0.96}
+
 # clock gates beyond those of hcb_clock_gate
 set_clock_gating
 
