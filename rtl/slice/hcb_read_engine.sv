@@ -77,7 +77,8 @@ module hcb_read_engine
 
   // group walk
   // Back to back tickets to one pair would put a read on the previous clear,
-  // so the second waits a cycle. Groups of one region never meet this.
+  // so the second waits a cycle. Groups of one region, or of regions that
+  // follow each other in the ring, never meet this.
   assign pair = group_pair(group);
   assign committed = commits_ready != '0 || commit_pulse;
   assign hold_free = hold_used != HOLD_FILL_BITS'(HOLD_GROUPS);

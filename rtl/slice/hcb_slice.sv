@@ -42,6 +42,9 @@ module hcb_slice
   output logic [SCAN_CHAINS_SLICE-1:0]         scan_out
 );
 
+  // Reads in flight count against the hold buffer. A read lands seven cycles
+  // after the release that freed its slot is registered, so 7 groups keep
+  // one release per cycle.
   localparam int HOLD_GROUPS = 8;
 
   logic                                        slice_rst_n;
