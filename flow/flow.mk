@@ -81,6 +81,7 @@ $(LAYOUT)/$(1)/reports/placement.png: $(LAYOUT)/$(1)/reports.key scripts/picture
 	PICTURE_DEF=$(LAYOUT)/$(1)/7_detail_place.def PICTURE_PNG=$(abspath $$@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(LAYOUT)/$(1)/9_picture.log 2>&1 \
 	  || (tail -20 $(LAYOUT)/$(1)/9_picture.log; exit 1)
+	convert $$@ -resize 800x -colors 64 $(LAYOUT)/$(1)/reports/placement_small.png
 endef
 
 picture_lefs_hcb_slice := $(LEF_DIR)/fakeram_256x64.lef

@@ -45,27 +45,40 @@ if {[llength $inputs] != $scan_chains || [llength $outputs] != $scan_chains} {
 }
 
 # order by location
-# Flops are taken in bands 5.4 um high, left to right and right to left in turn, and the
-# sequence is cut into chains whose lengths differ by one at most.
+# The flops are cut into one strip per chain by x, with lengths that differ by one at most.
+# Each chain runs through its strip in bands 5.4 um high, from the far side towards the edge
+# with the scan ports, in turn left to right and right to left, so that it ends near its output.
+lassign $die_area die_x0 die_y0 die_x1 die_y1
 set band 5.4
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFL* $master]} {
+    error "[$inst getName] is a falling-edge scan flop, which would need a lockup latch in a chain"
+  }
+  if {[string match SDFH* $master]} {
     lassign [$inst getLocation] x y
-    set row [expr {int([ord::dbu_to_microns $y] / $band)}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key $inst]
+    set y [ord::dbu_to_microns $y]
+    set distance [expr {$scan_edge eq "north" ? $die_y1 - $y : $y - $die_y0}]
+    lappend flops [list $x [expr {int($distance / $band)}] $inst]
   }
 }
-set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
 
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set stop [expr {($chain + 1) * $count / $scan_chains}]
-  set previous [[$block findBTerm [lindex $inputs $chain]] getNet]
+  set strip {}
   foreach entry [lrange $flops $start [expr {$stop - 1}]] {
+    lassign $entry x row inst
+    lappend strip [list [expr {$row % 2 ? -$x : $x}] $row $inst]
+  }
+  set strip [lsort -integer -index 0 $strip]
+  set strip [lsort -integer -decreasing -index 1 $strip]
+
+  set previous [[$block findBTerm [lindex $inputs $chain]] getNet]
+  foreach entry $strip {
     set inst [lindex $entry 2]
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]

@@ -235,10 +235,16 @@ foreach cell [all_registers -edge_triggered -cells] {
   }
 }
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+set detail "[llength $lengths] chains of {$lengths} flops against $scan_chains,\
+  [llength $outside] flops off the chains, [dict size $asynchronous] synchronizer flops left out"
+if {[llength $outside]} {
+  append detail " ([lrange $outside 0 2])"
+}
+if {[llength $broken]} {
+  append detail ", broken: $broken"
+}
 verdict [expr {[llength $lengths] == $scan_chains && $spread <= 1 && [llength $outside] == 0
-               && [llength $broken] == 0}] scan-chains \
-  "[llength $lengths] chains of {$lengths} flops (expected $scan_chains), [llength $outside] flops off the chains\
-   [lrange $outside 0 2], [dict size $asynchronous] synchronizer flops kept out[expr {[llength $broken] ? ", broken: $broken" : ""}]"
+               && [llength $broken] == 0}] scan-chains $detail
 
 # routing layers: the flow's top layer within the level's limit, and no signal shape above it
 set tech [ord::get_db_tech]

@@ -30,4 +30,5 @@ set pin_access_depth 0.5
 
 # scan
 set scan_chains 4
+set scan_edge north
 set place_density 0.65

@@ -44,3 +44,4 @@ set place_density 0.65
 
 # scan
 set scan_chains 4
+set scan_edge south
