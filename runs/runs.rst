@@ -1,0 +1,124 @@
+Layout runs
+===========
+
+Every run below went through the stages in ``flow/`` up to detailed
+placement, with ideal clocks, and was timed at the SS corner (0.63 V,
+100 C) in mode ``func`` with the 5% derates and the uncertainties of the
+SDC. Hold is before any hold repair. Overflow is the global router's count
+of tracks short after its last round, and no run has reached detailed
+routing, so no router DRC count exists yet. Area is the standard-cell area
+(taps included), with the utilization of cells and macros over the core in
+parentheses.
+
+The top has no synthesized netlist yet. Its runs use a stand-in netlist with
+the top's ports, the four ``fakeram7_256x256`` macros, the two-stage reset
+synchronizer and 4,871 flops, which is kept out of the repository. Its
+timing says nothing about the top's design, only that the stages run, and
+its figures are marked so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Commit
+   * - `slice-01 <slice_01.rst>`_
+     - ``hcb_slice``
+     - detailed placement
+     - +6.3
+     - 0
+     - -8.3
+     - 3
+     - not routed
+     - 9,847 (59.7%)
+     - a423753
+   * - `slice-02 <slice_02.rst>`_
+     - ``hcb_slice``
+     - detailed placement
+     - -25.9
+     - -41.5
+     - -8.3
+     - 2
+     - not routed
+     - 9,868 (59.8%)
+     - a423753, density 0.55
+   * - `slice-03 <slice_03.rst>`_
+     - ``hcb_slice``
+     - detailed placement
+     - +7.3
+     - 0
+     - -8.3
+     - 1
+     - not routed
+     - 9,358 (58.3%)
+     - 025e6b6
+   * - `slice-04 <slice_03.rst>`_
+     - ``hcb_slice``
+     - detailed placement
+     - +10.0
+     - 0
+     - -8.3
+     - 1
+     - not routed
+     - 9,358 (58.3%)
+     - ba1bf2e
+   * - `top-01 <top_01.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -428.3 (stand-in)
+     - -23,733 (stand-in)
+     - -8.3
+     - 198
+     - not routed
+     - 3,288 (78.5%)
+     - a423753
+   * - `top-02 <top_02.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -665.2 (stand-in)
+     - -21,675 (stand-in)
+     - -8.3
+     - 34
+     - not routed
+     - 3,269 (78.5%)
+     - 025e6b6
+   * - `top-03 <top_02.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -902.4 (stand-in)
+     - -31,149 (stand-in)
+     - -8.2
+     - 81
+     - not routed
+     - 3,294 (78.5%)
+     - ba1bf2e
+   * - `check-01 <check_01.rst>`_
+     - ``hcb_slice``
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 025e6b6
+   * - `early-01 <early_01.rst>`_
+     - both
+     - detailed placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a423753, ba1bf2e
+
+Placement pictures of the latest runs: `slice-04 <hcb_slice_placement.png>`_
+and `top-03 <kippen_hcb_placement.png>`_ (stand-in netlist).
