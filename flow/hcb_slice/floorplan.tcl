@@ -8,8 +8,9 @@ initialize_floorplan -die_area $die_area -core_area $die_area -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # bank columns
-# Columns 1 and 2 face channel A and columns 3 and 4 face channel B. Banks 2q and 2q+1 of pair q
-# stand at the same height across a channel, so a group's two words meet in that channel.
+# Columns 1 and 2 face channel A and columns 3 and 4 face channel B. The even banks, which hold
+# word 0 of each pair and share its write and read paths, face channel A, and the odd banks
+# channel B. Banks 2q and 2q+1 of pair q stand at the same height.
 set block [ord::get_db_block]
 set banks {}
 foreach inst [$block getInsts] {
@@ -40,10 +41,9 @@ set column_x [list $core_x0 \
 set index 0
 foreach bank $banks {
   set pair [expr {$index / 2}]
-  set side [expr {$index % 2}]
-  set channel [expr {$pair / $banks_per_column}]
+  set half [expr {$index % 2}]
   set level_from_top [expr {$pair % $banks_per_column}]
-  set column [expr {2 * $channel + $side}]
+  set column [expr {2 * $half + $pair / $banks_per_column}]
   set y [expr {$core_y0 + ($banks_per_column - 1 - $level_from_top) * $bank_height}]
   place_macro -macro_name $bank -location [list [lindex $column_x $column] $y] \
     -orientation [lindex $bank_orients $column]
