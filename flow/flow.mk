@@ -63,7 +63,7 @@ endef
 define level_rules
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(1),$(stage),$(previous_$(stage)))))
 
-$(LAYOUT)/$(1)/reports.key: flow/report.tcl flow/common.tcl flow/$(1)/config.tcl \
+$(LAYOUT)/$(1)/reports.key: flow/report.tcl tools/layout_report.tcl flow/common.tcl flow/$(1)/config.tcl \
   $(inputs_$(1)_report) $(LAYOUT)/$(1)/7_detail_place.key FORCE
 	$$(content_key)
 

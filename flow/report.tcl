@@ -39,21 +39,17 @@ set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$c
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
 # congestion by global route
-tee -variable route_log \
-  [list global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose]
-tee -variable forecast_log [list check_routability -allow_congestion -report_file $reports/crowded.rpt]
-set overflow [lindex [regexp -all -inline -line {Overflow: (\d+) tracks} $route_log] end]
-set forecast [expr {[string match "*will route*" $forecast_log] ? 0 : "NA"}]
-regexp {leaves (\d+) violations} $forecast_log -> forecast
-set hot_share [lindex [regexp -inline {([0-9.]+)% of the die is above 100%} $route_log] 1]
+# The router's own report is read by a hook, since its messages differ from tool to tool.
+source [file dirname [info script]]/../tools/layout_report.tcl
+set congestion [route_figures $reports]
 
 set summary [open $reports/layout_summary.txt w]
 puts $summary "cell_area_um2 [format %.1f $cell_area]"
 puts $summary "macro_area_um2 [format %.1f $macro_area]"
 puts $summary "core_area_um2 [format %.1f $core_area]"
 puts $summary "utilization_pct [format %.2f $utilization]"
-puts $summary "overflow_tracks $overflow"
-puts $summary "die_share_over_capacity_pct $hot_share"
-puts $summary "forecast_route_violations $forecast"
+dict for {name value} $congestion {
+  puts $summary "$name $value"
+}
 close $summary
 puts [exec cat $reports/func_summary.txt $reports/layout_summary.txt]

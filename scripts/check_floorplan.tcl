@@ -153,7 +153,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {[llength $misplaced] == 0}] pin-sides \
-  "[llength $misplaced] signal ports off their side [lrange $misplaced 0 4]"
+  [string trim "[llength $misplaced] signal ports off their side [lrange $misplaced 0 4]"]
 
 # scan chains
 # A chain is followed from a scan input through buffers and inverters to one SI pin at a time,
