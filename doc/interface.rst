@@ -288,8 +288,9 @@ handled as follows:
    * - identifier of the waiting codeblock, wrong length or malformed
      - the packet is discarded, the codeblock is combined with zero and
        flagged as a prior error
-   * - identifier of a later codeblock whose header has been accepted and
-       whose prior flag is set
+   * - identifier of a later codeblock with its prior flag set whose header
+       beat has been accepted, even if that header still waits for its
+       checks, a tracker entry or a region
      - the packet is kept, and the waiting codeblock is combined with zero
        and flagged as a prior error
    * - any other identifier (a finished, rejected or unknown codeblock, or
