@@ -117,6 +117,7 @@ module hcb_address
   logic       hold2;
   logic       overflow;
   logic       load2;
+  logic       load3;
 
   logic [1:0]                   row_segment [ROWS];
   logic                         row_active [ROWS];
@@ -323,6 +324,66 @@ module hcb_address
   logic [7:0]            r2_capture;
   logic [7:0]            r2_capture_unit;
 
+  // a pass that did not fit is sorted again from this copy, so that the hold is a register
+  logic                  replay;
+  logic                  shadow_marker;
+  logic [3:0]            shadow_qm;
+  logic                  shadow_valid_cand [CANDIDATES];
+  logic [1:0]            shadow_slice [CANDIDATES];
+  logic [BANK_BITS-1:0]  shadow_bank [CANDIDATES];
+  logic [ROW_BITS-1:0]   shadow_row [CANDIDATES];
+  logic [WORD_LLRS-1:0]  shadow_mask [CANDIDATES];
+  logic                  shadow_plain [CANDIDATES];
+  logic [2:0]            shadow_rotate [UNITS];
+  logic                  shadow_merge [UNITS];
+  logic [7:0]            shadow_capture;
+  logic [7:0]            shadow_capture_unit;
+
+  logic                  sort_valid;
+  logic                  sort_marker;
+  logic [3:0]            sort_qm;
+  logic                  sort_valid_cand [CANDIDATES];
+  logic [1:0]            sort_slice [CANDIDATES];
+  logic [BANK_BITS-1:0]  sort_bank [CANDIDATES];
+  logic [ROW_BITS-1:0]   sort_row [CANDIDATES];
+  logic [WORD_LLRS-1:0]  sort_mask [CANDIDATES];
+  logic                  sort_plain [CANDIDATES];
+  logic [2:0]            sort_rotate [UNITS];
+  logic                  sort_merge [UNITS];
+  logic [7:0]            sort_capture;
+  logic [7:0]            sort_capture_unit;
+
+  assign sort_valid = replay | r2_valid;
+  assign sort_marker = replay ? shadow_marker : r2_marker;
+  assign sort_qm = replay ? shadow_qm : r2_qm;
+  assign sort_valid_cand = replay ? shadow_valid_cand : r2_valid_cand;
+  assign sort_slice = replay ? shadow_slice : r2_slice;
+  assign sort_bank = replay ? shadow_bank : r2_bank;
+  assign sort_row = replay ? shadow_row : r2_row;
+  assign sort_mask = replay ? shadow_mask : r2_mask;
+  assign sort_plain = replay ? shadow_plain : r2_plain;
+  assign sort_rotate = replay ? shadow_rotate : r2_rotate;
+  assign sort_merge = replay ? shadow_merge : r2_merge;
+  assign sort_capture = replay ? shadow_capture : r2_capture;
+  assign sort_capture_unit = replay ? shadow_capture_unit : r2_capture_unit;
+
+  always_ff @(posedge clk) begin
+    if (load3) begin
+      shadow_marker <= sort_marker;
+      shadow_qm <= sort_qm;
+      shadow_valid_cand <= sort_valid_cand;
+      shadow_slice <= sort_slice;
+      shadow_bank <= sort_bank;
+      shadow_row <= sort_row;
+      shadow_mask <= sort_mask;
+      shadow_plain <= sort_plain;
+      shadow_rotate <= sort_rotate;
+      shadow_merge <= sort_merge;
+      shadow_capture <= sort_capture;
+      shadow_capture_unit <= sort_capture_unit;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r2_valid <= 1'b0;
@@ -355,7 +416,6 @@ module hcb_address
   logic [CANDIDATES-1:0] live;
   logic [CANDIDATES-1:0] place0;
   logic [CANDIDATES-1:0] place1;
-  logic                  load3;
 
   function automatic logic earlier(input int first, input int second, input logic [3:0] qm);
     int first_row;
@@ -374,7 +434,7 @@ module hcb_address
 
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      live[candidate] = r2_valid & r2_valid_cand[candidate] & !done[candidate];
+      live[candidate] = sort_valid & sort_valid_cand[candidate] & !done[candidate];
     end
 
     // row 0: the first four words of a slice whose bank is not used by an earlier word
@@ -382,8 +442,8 @@ module hcb_address
       logic bank_taken;
       bank_taken = 1'b0;
       for (int other = 0; other < CANDIDATES; other++) begin
-        if (other != candidate && earlier(other, candidate, r2_qm) && live[other]
-            && r2_slice[other] == r2_slice[candidate] && r2_bank[other] == r2_bank[candidate]) begin
+        if (other != candidate && earlier(other, candidate, sort_qm) && live[other]
+            && sort_slice[other] == sort_slice[candidate] && sort_bank[other] == sort_bank[candidate]) begin
           bank_taken = 1'b1;
         end
       end
@@ -393,8 +453,8 @@ module hcb_address
       logic [2:0] count;
       count = 3'd0;
       for (int other = 0; other < CANDIDATES; other++) begin
-        if (other != candidate && earlier(other, candidate, r2_qm) && eligible[other]
-            && r2_slice[other] == r2_slice[candidate] && count != 3'd4) begin
+        if (other != candidate && earlier(other, candidate, sort_qm) && eligible[other]
+            && sort_slice[other] == sort_slice[candidate] && count != 3'd4) begin
           count = count + 3'd1;
         end
       end
@@ -409,12 +469,12 @@ module hcb_address
       port_taken = 1'b0;
       bank_taken = 1'b0;
       for (int other = 0; other < CANDIDATES; other++) begin
-        if (other != candidate && earlier(other, candidate, r2_qm) && live[other] && !place0[other]
-            && r2_slice[other] == r2_slice[candidate]) begin
+        if (other != candidate && earlier(other, candidate, sort_qm) && live[other] && !place0[other]
+            && sort_slice[other] == sort_slice[candidate]) begin
           if (port_of(other) == port_of(candidate)) begin
             port_taken = 1'b1;
           end
-          if (r2_bank[other] == r2_bank[candidate]) begin
+          if (sort_bank[other] == sort_bank[candidate]) begin
             bank_taken = 1'b1;
           end
         end
@@ -424,15 +484,17 @@ module hcb_address
   end
 
   assign overflow = |(live & ~place0 & ~place1);
-  assign hold2 = queue_full | (r2_valid & overflow);
+  assign hold2 = queue_full | replay;
   assign load3 = !queue_full;
-  assign rows_load = load3 & r2_valid;
+  assign rows_load = load3 & !replay & r2_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= '0;
-    end else if (load3 & r2_valid) begin
-      done <= overflow ? done | place0 | place1 : '0;
+      replay <= 1'b0;
+    end else if (load3) begin
+      replay <= sort_valid & overflow;
+      done <= (sort_valid & overflow) ? done | place0 | place1 : '0;
     end
   end
 
@@ -462,19 +524,19 @@ module hcb_address
             logic hit;
             hit = 1'b0;
             if (level == 0) begin
-              hit = place0[candidate] & (r2_slice[candidate] == 2'(slice)) & (rank[candidate] == 3'(port));
+              hit = place0[candidate] & (sort_slice[candidate] == 2'(slice)) & (rank[candidate] == 3'(port));
               select_next[(slice*4 + port)*20 + candidate] = hit;
             end else if (port_of(candidate) == port) begin
-              hit = place1[candidate] & (r2_slice[candidate] == 2'(slice));
+              hit = place1[candidate] & (sort_slice[candidate] == 2'(slice));
               select_next[SLICES*4*20 + (slice*4 + port)*5 + choice] = hit;
               choice++;
             end
             if (hit) begin
               valid_next[slot] = 1'b1;
-              bank_next[slot*BANK_BITS +: BANK_BITS] = bank_next[slot*BANK_BITS +: BANK_BITS] | r2_bank[candidate];
-              row_next[slot*ROW_BITS +: ROW_BITS] = row_next[slot*ROW_BITS +: ROW_BITS] | r2_row[candidate];
-              mask_next[slot*WORD_LLRS +: WORD_LLRS] = mask_next[slot*WORD_LLRS +: WORD_LLRS] | r2_mask[candidate];
-              plain_next[slot] = plain_next[slot] | r2_plain[candidate];
+              bank_next[slot*BANK_BITS +: BANK_BITS] = bank_next[slot*BANK_BITS +: BANK_BITS] | sort_bank[candidate];
+              row_next[slot*ROW_BITS +: ROW_BITS] = row_next[slot*ROW_BITS +: ROW_BITS] | sort_row[candidate];
+              mask_next[slot*WORD_LLRS +: WORD_LLRS] = mask_next[slot*WORD_LLRS +: WORD_LLRS] | sort_mask[candidate];
+              plain_next[slot] = plain_next[slot] | sort_plain[candidate];
             end
           end
         end
@@ -489,24 +551,24 @@ module hcb_address
       slot_marker <= 1'b0;
       row_capture <= '0;
     end else if (load3) begin
-      slot_valid <= r2_valid ? valid_next : '0;
-      slot_marker <= r2_valid & r2_marker & !overflow;
-      row_capture <= (r2_valid & !overflow) ? r2_capture : '0;
+      slot_valid <= sort_valid ? valid_next : '0;
+      slot_marker <= sort_valid & sort_marker & !overflow;
+      row_capture <= (sort_valid & !overflow) ? sort_capture : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load3 & r2_valid) begin
-      align_qm <= r2_qm;
+    if (load3 & sort_valid) begin
+      align_qm <= sort_qm;
       slot_select <= select_next;
       slot_bank <= bank_next;
       slot_row <= row_next;
       slot_mask <= mask_next;
       slot_plain <= plain_next;
-      row_capture_unit <= r2_capture_unit;
+      row_capture_unit <= sort_capture_unit;
       for (int unit = 0; unit < UNITS; unit++) begin
-        unit_rotate[unit*3 +: 3] <= r2_rotate[unit];
-        unit_merge[unit] <= r2_merge[unit];
+        unit_rotate[unit*3 +: 3] <= sort_rotate[unit];
+        unit_merge[unit] <= sort_merge[unit];
       end
     end
   end

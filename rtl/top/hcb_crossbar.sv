@@ -33,18 +33,25 @@ module hcb_crossbar
   localparam int POINTER_BITS = $clog2(QUEUE_ROWS);
   localparam int CREDIT_BITS = $clog2(BANK_QUEUE_DEPTH + 1);
 
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer, input int steps);
+    int sum;
+    sum = int'(pointer) + steps;
+    return POINTER_BITS'((sum >= QUEUE_ROWS) ? sum - QUEUE_ROWS : sum);
+  endfunction
+
   logic [SLICES*BANKS_PER_SLICE-1:0] credit_return;
   logic [SLICES-1:0]                 slice_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= '0;
-      queue_full <= 1'b0;
     end else begin
       credit_return <= slice_credit_return;
-      queue_full <= |slice_full;
     end
   end
+
+  // the incoming rows must fit beside the rows already queued
+  assign queue_full = |slice_full;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
 
@@ -70,9 +77,13 @@ module hcb_crossbar
 
     assign in_valid0 = slot_valid[slice*8 +: 4];
     assign in_valid1 = slot_valid[slice*8+4 +: 4];
-    assign write_two = !queue_full & (in_valid1 != '0);
-    assign write_one = !queue_full & !write_two & ((in_valid0 != '0) | slot_marker);
-    assign writes = write_two ? 2'd2 : write_one ? 2'd1 : 2'd0;
+    logic [1:0] needed;
+
+    assign needed = (in_valid1 != '0) ? 2'd2 : ((in_valid0 != '0) | slot_marker) ? 2'd1 : 2'd0;
+    assign slice_full[slice] = (POINTER_BITS+1)'(needed) > (POINTER_BITS+1)'(QUEUE_ROWS) - occupancy;
+    assign write_two = !queue_full & (needed == 2'd2);
+    assign write_one = !queue_full & (needed == 2'd1);
+    assign writes = queue_full ? 2'd0 : needed;
 
     // sending: the head row, and free ports of the row behind it
     logic [POINTER_BITS-1:0] second;
@@ -87,7 +98,7 @@ module hcb_crossbar
     logic [1:0]              pops;
     logic [BANKS_PER_SLICE-1:0] bank_sent;
 
-    assign second = head + POINTER_BITS'(1);
+    assign second = advance(head, 1);
     assign head_present = occupancy != '0;
     assign second_present = occupancy > (POINTER_BITS+1)'(1);
 
@@ -142,7 +153,6 @@ module hcb_crossbar
     logic [POINTER_BITS:0] occupancy_next;
 
     assign occupancy_next = occupancy + (POINTER_BITS+1)'(writes) - (POINTER_BITS+1)'(pops);
-    assign slice_full[slice] = occupancy_next > (POINTER_BITS+1)'(QUEUE_ROWS - 2);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -157,8 +167,8 @@ module hcb_crossbar
           credit[bank] <= CREDIT_BITS'(BANK_QUEUE_DEPTH);
         end
       end else begin
-        head <= head + POINTER_BITS'(pops);
-        tail <= tail + POINTER_BITS'(writes);
+        head <= advance(head, int'(pops));
+        tail <= advance(tail, int'(writes));
         occupancy <= occupancy_next;
         if (head_present) begin
           entry_valid[head] <= entry_valid[head] & ~send_head;
@@ -174,8 +184,8 @@ module hcb_crossbar
           entry_marker[tail] <= write_one & slot_marker;
         end
         if (write_two) begin
-          entry_valid[tail + POINTER_BITS'(1)] <= in_valid1;
-          entry_marker[tail + POINTER_BITS'(1)] <= slot_marker;
+          entry_valid[advance(tail, 1)] <= in_valid1;
+          entry_marker[advance(tail, 1)] <= slot_marker;
         end
         for (int bank = 0; bank < BANKS_PER_SLICE; bank++) begin
           credit[bank] <= credit[bank] - CREDIT_BITS'(bank_sent[bank])
@@ -194,11 +204,11 @@ module hcb_crossbar
           entry_plain[tail][port] <= slot_plain[slice*8 + port];
         end
         if (write_two) begin
-          entry_bank[tail + POINTER_BITS'(1)][port] <= slot_bank[(slice*8 + 4 + port)*BANK_BITS +: BANK_BITS];
-          entry_row[tail + POINTER_BITS'(1)][port] <= slot_row[(slice*8 + 4 + port)*ROW_BITS +: ROW_BITS];
-          entry_data[tail + POINTER_BITS'(1)][port] <= slot_data[(slice*8 + 4 + port)*WORD_BITS +: WORD_BITS];
-          entry_mask[tail + POINTER_BITS'(1)][port] <= slot_mask[(slice*8 + 4 + port)*WORD_LLRS +: WORD_LLRS];
-          entry_plain[tail + POINTER_BITS'(1)][port] <= slot_plain[slice*8 + 4 + port];
+          entry_bank[advance(tail, 1)][port] <= slot_bank[(slice*8 + 4 + port)*BANK_BITS +: BANK_BITS];
+          entry_row[advance(tail, 1)][port] <= slot_row[(slice*8 + 4 + port)*ROW_BITS +: ROW_BITS];
+          entry_data[advance(tail, 1)][port] <= slot_data[(slice*8 + 4 + port)*WORD_BITS +: WORD_BITS];
+          entry_mask[advance(tail, 1)][port] <= slot_mask[(slice*8 + 4 + port)*WORD_LLRS +: WORD_LLRS];
+          entry_plain[advance(tail, 1)][port] <= slot_plain[slice*8 + 4 + port];
         end
       end
     end

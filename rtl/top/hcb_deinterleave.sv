@@ -30,36 +30,44 @@ module hcb_deinterleave
     end
   end
 
-  // row r starts at slot 64 r / Qm, or 16 r for Qm = 6; slot r + i holds lane r + i Qm
-  function automatic int source_lane(input int slot, input logic [3:0] qm, input logic [2:0] phase);
-    int row;
-    int index;
-    int first;
-    unique case (qm)
-      4'd1: return (slot < 64) ? slot : -1;
-      4'd2: return (slot < 64) ? slot / 32 + 2 * (slot % 32) : -1;
-      4'd4: return (slot < 64) ? slot / 16 + 4 * (slot % 16) : -1;
-      4'd8: return (slot < 64) ? slot / 8 + 8 * (slot % 8) : -1;
-      4'd6: begin
-        row = slot / 16;
-        index = slot % 16;
-        first = (row - int'(phase) + 6) % 6;
-        return (first + 6 * index < 64) ? first + 6 * index : -1;
-      end
-      default: return -1;
-    endcase
-  endfunction
-
+  // row r starts at slot 64 r / Qm, or 16 r for Qm = 6, and its llr i is lane r + i Qm
   logic [SLOTS*LLR_BITS-1:0] split;
 
   always_comb begin
     split = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      for (int lane = 0; lane < BEAT_LLRS; lane++) begin
-        if (source_lane(slot, delay_qm, delay_phase) == lane) begin
-          split[slot*LLR_BITS +: LLR_BITS] = delay_data[lane*LLR_BITS +: LLR_BITS];
+      unique case (delay_qm)
+        4'd1: begin
+          if (slot < 64) begin
+            split[slot*LLR_BITS +: LLR_BITS] = delay_data[slot*LLR_BITS +: LLR_BITS];
+          end
         end
-      end
+        4'd2: begin
+          if (slot < 64) begin
+            split[slot*LLR_BITS +: LLR_BITS] = delay_data[(slot / 32 + 2 * (slot % 32))*LLR_BITS +: LLR_BITS];
+          end
+        end
+        4'd4: begin
+          if (slot < 64) begin
+            split[slot*LLR_BITS +: LLR_BITS] = delay_data[(slot / 16 + 4 * (slot % 16))*LLR_BITS +: LLR_BITS];
+          end
+        end
+        4'd8: begin
+          if (slot < 64) begin
+            split[slot*LLR_BITS +: LLR_BITS] = delay_data[(slot / 8 + 8 * (slot % 8))*LLR_BITS +: LLR_BITS];
+          end
+        end
+        4'd6: begin
+          for (int phase = 0; phase < 6; phase += 2) begin
+            if (delay_phase == 3'(phase) && slot / 16 < 6 && (slot / 16 - phase + 6) % 6 + 6 * (slot % 16) < 64) begin
+              split[slot*LLR_BITS +: LLR_BITS] = delay_data[((slot / 16 - phase + 6) % 6 + 6 * (slot % 16))*LLR_BITS +: LLR_BITS];
+            end
+          end
+        end
+        default: begin
+          split[slot*LLR_BITS +: LLR_BITS] = '0;
+        end
+      endcase
     end
   end
 

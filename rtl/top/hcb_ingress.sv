@@ -150,17 +150,25 @@ module hcb_ingress
   logic beat_is_last;
   logic beat_ends;
   logic beat_misframed;
+  logic r0_beat;
+  logic r0_ends;
+  logic r0_closes;
 
   assign consume = r0_valid & !pipe_hold & !end_pending;
   assign header_take = consume & r0_user;
   assign beat_take = consume & !r0_user & (frame_state == FRAME_DATA);
   assign drop_start = consume & !r0_user & (frame_state == FRAME_IDLE);
   assign beat_is_last = beats_left == BEATS_BITS'(1);
-  assign beat_ends = beat_take & (beat_is_last | r0_last);
   assign beat_misframed = beat_is_last ? !r0_last : r0_last;
 
+  // token contents do not depend on the hold, which only enables the loads
+  assign r0_beat = r0_valid & !r0_user & (frame_state == FRAME_DATA) & !end_pending;
+  assign r0_ends = r0_beat & (beat_is_last | r0_last);
+  assign beat_ends = r0_ends & !pipe_hold;
+
   // an injected end closes a codeblock whose header carried tlast
-  assign end_take = (end_pending & !pipe_hold) | (header_take & (frame_state == FRAME_DATA));
+  assign r0_closes = end_pending | (r0_valid & r0_user & (frame_state == FRAME_DATA));
+  assign end_take = r0_closes & !pipe_hold;
 
   // header decode, first register
   logic                   h1_valid;
@@ -582,14 +590,14 @@ module hcb_ingress
         4'd8: full_count[row] = 7'd8;
         default: full_count[row] = 7'd0;
       endcase
-      if (!beat_take) begin
+      if (!r0_beat) begin
         token_count[row] = 7'd0;
       end else if (beat_is_last) begin
         token_count[row] = cb_last_count[row*7 +: 7];
       end else begin
         token_count[row] = full_count[row];
       end
-      if (!beat_take | beat_ends) begin
+      if (!r0_beat | r0_ends) begin
         token_last[row] = 1'b1;
       end else begin
         token_last[row] = (beats_left == BEATS_BITS'(2)) & (cb_last_count[row*7 +: 7] == 7'd0);
@@ -663,7 +671,7 @@ module hcb_ingress
         beat_valid <= token_load;
       end
       end_valid <= beat_ends | end_take;
-      end_misframed <= beat_ends ? beat_misframed : 1'b1;
+      end_misframed <= r0_ends ? beat_misframed : 1'b1;
     end
   end
 
@@ -673,7 +681,7 @@ module hcb_ingress
     end
     if (token_load) begin
       beat_first <= first_pending;
-      beat_end <= beat_ends | end_take;
+      beat_end <= r0_ends | r0_closes;
       beat_qm <= cb_qm;
       beat_phase <= phase;
       beat_plain <= cb_plain;
