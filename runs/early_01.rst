@@ -18,7 +18,9 @@ took 3 min 43 s::
           fail load/func: commit_valid, credit_return[0], ... no [[timing.port]] gives load_ff
           note: [[timing.clock]] shift matches no mode
 
-The layout's part, the tap rule, passes. The four failures come from the
+The layout's part, the tap rule, passes. A second run on the placed DEF of
+slice-05 (9249a0c) gave the same verdict, with the taps judged on all 43,142
+cells and the same four ``sdc`` failures. The four failures come from the
 slice's sign-off configuration, which gives no port budgets, drivers or
 loads and no mode ``shift``, and not from the layout.
 

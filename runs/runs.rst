@@ -69,6 +69,16 @@ its figures are marked so.
      - not routed
      - 9,358 (58.3%)
      - ba1bf2e
+   * - `slice-05 <slice_05.rst>`_
+     - ``hcb_slice``
+     - detailed placement
+     - +20.0
+     - 0
+     - -8.3
+     - 3
+     - not routed
+     - 9,325 (58.3%)
+     - 9249a0c
    * - `top-01 <top_01.rst>`_
      - ``kippen_hcb``
      - detailed placement
@@ -99,6 +109,16 @@ its figures are marked so.
      - not routed
      - 3,294 (78.5%)
      - ba1bf2e
+   * - `top-04 <top_02.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -239.0 (stand-in)
+     - -29,136 (stand-in)
+     - -8.1
+     - 183
+     - not routed
+     - 3,282 (78.5%)
+     - 9249a0c
    * - `check-01 <check_01.rst>`_
      - ``hcb_slice``
      - global placement
@@ -118,7 +138,7 @@ its figures are marked so.
      - 
      - 
      - 
-     - a423753, ba1bf2e
+     - a423753, ba1bf2e, 9249a0c
 
-Placement pictures of the latest runs: `slice-04 <hcb_slice_placement.png>`_
-and `top-03 <kippen_hcb_placement.png>`_ (stand-in netlist).
+Placement pictures of the latest runs: `slice-05 <hcb_slice_placement.png>`_
+and `top-04 <kippen_hcb_placement.png>`_ (stand-in netlist).

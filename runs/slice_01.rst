@@ -45,8 +45,8 @@ The worst path runs from a bank's read slot to the commit logic::
 About 600 ps of it is logic, ending in a ripple of five full adders in the
 marker count, so wire length moves it little either way. The tightest
 gcells (121%) lie over the two central bank columns, where the only layers
-that cross between the channels are M5 and M6. The router's forecast reads
-"The design will route".
+that cross between the channels are M5 and M6. The router's forecast
+expects the slice to route without violations.
 
 Stage times on 6 threads:
 

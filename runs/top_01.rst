@@ -42,10 +42,8 @@ Cause
 
 Global routing began with 66,515 tracks of overflow and ended at 198, with
 the crowding in the gcell rows along the slice pin edges (y = 182 and
-241.9 um) and at the north edge. ``pin_access`` then showed why::
-
-  [ERROR DRT-0073] No access point for gen_slice\[0\].g_sw.u_slice_sw/commit_valid (hcb_slice).
-  2736 pins have none
+241.9 um) and at the north edge. ``pin_access`` then showed why: it found no
+access point on any of the 2,736 slice pins, in all four orientations.
 
 ``write_abstract_lef -bloat_occupied_layers`` blocks each used layer over
 the whole outline, and 3 nm beyond it, so the M5 blockage covered every M5
