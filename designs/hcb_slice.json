@@ -39,7 +39,9 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_slice_sw",
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset", "+test=backpressure", "+test=registers",
+                 "+test=formats", "+test=errors", "+test=tracker", "+test=prior_timing"],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/hcb_ref_model.sv",
