@@ -129,20 +129,23 @@ module hcb_egress
     end
   end
 
-  // an entry is free once the slower stream is done with it
+  // an entry is free once the slower stream is done with it, counted from the pointers alone
   logic [POINTER_BITS-1:0] spread;
+  logic [POINTER_BITS-1:0] slower_done;
+  logic [POINTER_BITS-1:0] freed_count;
 
   assign spread = wb_done - dec_done;
+  assign slower_done = spread[POINTER_BITS-1] ? wb_done : dec_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      freed_count <= '0;
       entry_freed <= 1'b0;
-    end else if (spread == '0) begin
-      entry_freed <= dec_advance & wb_advance;
-    end else if (spread[POINTER_BITS-1]) begin
-      entry_freed <= wb_advance;
     end else begin
-      entry_freed <= dec_advance;
+      entry_freed <= slower_done != freed_count;
+      if (slower_done != freed_count) begin
+        freed_count <= freed_count + 1'b1;
+      end
     end
   end
 

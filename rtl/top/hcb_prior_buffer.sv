@@ -12,6 +12,11 @@ module hcb_prior_buffer
   input  logic                        s_prior_tlast,
   input  logic [PRIOR_USER_BITS-1:0]  s_prior_tuser,
 
+  // codeblock headers with the prior flag, from the port until the grant
+  input  logic                        header_arrived,
+  input  logic [ID_BITS-1:0]          header_arrived_id,
+  input  logic                        prior_cancel,
+
   // accepted codeblocks with the prior flag, in order
   input  logic                        prior_push,
   input  logic [ID_BITS-1:0]          prior_push_id,
@@ -31,7 +36,6 @@ module hcb_prior_buffer
   input  logic                        timeout_run,
   input  logic [31:0]                 prior_timeout,
 
-  output logic                        prior_error,
   output logic                        prior_discard
 );
 
@@ -53,8 +57,41 @@ module hcb_prior_buffer
     end
   end
 
-  // packet framing at the port
-  logic                   accept;
+  // port register
+  logic                        accept;
+  logic                        port_valid;
+  logic [BEAT_BITS-1:0]        port_data;
+  logic                        port_last;
+  logic [PRIOR_USER_BITS-1:0]  port_user;
+  logic                        port_clk;
+  logic                        port_move;
+  logic                        input_hold;
+
+  assign accept = s_prior_tvalid & s_prior_tready;
+  assign port_move = port_valid & !input_hold;
+
+  hcb_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= s_prior_tdata;
+    port_last <= s_prior_tlast;
+    port_user <= s_prior_tuser;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept | (port_valid & input_hold);
+    end
+  end
+
+  // packet framing, as each beat moves to the input register
   logic                   start;
   logic                   in_packet;
   logic [RANGE_BITS-1:0]  packet_beats;
@@ -66,35 +103,34 @@ module hcb_prior_buffer
   logic                   completes;
   logic                   cut;
 
-  assign accept = s_prior_tvalid & s_prior_tready;
-  assign start = s_prior_tuser[PRIOR_USER_START_BIT];
+  assign start = port_user[PRIOR_USER_START_BIT];
   assign continues = in_packet & !start;
   assign overflow = continues & (packet_beats == RANGE_BITS'(RANGE_GROUPS_MAX));
-  assign keep = accept & (start | (continues & !overflow));
+  assign keep = port_move & (start | (continues & !overflow));
   assign beat_odd = !start & packet_beats[0];
-  assign completes = beat_odd | s_prior_tlast;
-  assign cut = accept & in_packet & (start | overflow);
+  assign completes = beat_odd | port_last;
+  assign cut = port_move & in_packet & (start | overflow);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_packet <= 1'b0;
       packet_beats <= '0;
-    end else if (accept) begin
+    end else if (port_move) begin
       if (start) begin
-        in_packet <= !s_prior_tlast;
+        in_packet <= !port_last;
         packet_beats <= RANGE_BITS'(1);
       end else if (overflow) begin
         in_packet <= 1'b0;
       end else if (continues) begin
-        in_packet <= !s_prior_tlast;
+        in_packet <= !port_last;
         packet_beats <= packet_beats + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept & start) begin
-      packet_id <= s_prior_tuser[ID_BITS-1:0];
+    if (port_move & start) begin
+      packet_id <= port_user[ID_BITS-1:0];
     end
   end
 
@@ -109,7 +145,6 @@ module hcb_prior_buffer
   logic [RANGE_BITS-1:0]  input_beats;
   logic                   input_clk;
   logic                   row_write;
-  logic                   input_hold;
 
   assign row_write = input_valid & input_completes & write_phase;
   assign input_hold = input_valid & input_completes & !write_phase;
@@ -122,7 +157,7 @@ module hcb_prior_buffer
   );
 
   always_ff @(posedge input_clk) begin
-    input_data <= s_prior_tdata;
+    input_data <= port_data;
   end
 
   always_ff @(posedge clk) begin
@@ -138,8 +173,8 @@ module hcb_prior_buffer
       input_start <= start;
       input_odd <= beat_odd;
       input_completes <= completes;
-      input_last <= s_prior_tlast;
-      input_id <= start ? s_prior_tuser[ID_BITS-1:0] : packet_id;
+      input_last <= port_last;
+      input_id <= start ? port_user[ID_BITS-1:0] : packet_id;
       input_beats <= start ? RANGE_BITS'(1) : packet_beats + 1'b1;
     end
   end
@@ -257,6 +292,26 @@ module hcb_prior_buffer
     end
   end
 
+  // header between the port and its grant, at most one because ingress waits for each grant
+  logic               arriving;
+  logic [ID_BITS-1:0] arriving_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arriving <= 1'b0;
+    end else if (header_arrived) begin
+      arriving <= 1'b1;
+    end else if (prior_push | prior_cancel) begin
+      arriving <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_arrived) begin
+      arriving_id <= header_arrived_id;
+    end
+  end
+
   // time-out
   logic [31:0] timeout_count;
   logic        timeout_hit;
@@ -299,7 +354,6 @@ module hcb_prior_buffer
   logic                   decide_expire;
   logic                   apply_settle;
   logic                   apply_ok;
-  logic                   apply_error;
   logic                   apply_discard;
   logic                   apply_advance;
 
@@ -329,7 +383,7 @@ module hcb_prior_buffer
     assign later_match[index] = queue_valid[index] & (queue_head != SLOT_BITS'(index)) & (queue_id[index] == packet_head_id);
   end
 
-  assign later = |later_match;
+  assign later = (|later_match) | (arriving & (arriving_id == packet_head_id)) | (header_arrived & (header_arrived_id == packet_head_id));
   assign same_id = packet_head_id == waiting_id;
   assign length_ok = (packet_head_beats == waiting_groups) & !packet_head_bad;
   assign decide_use = packet_ready & waiting & same_id & length_ok;
@@ -338,38 +392,39 @@ module hcb_prior_buffer
   assign decide_discard = packet_ready & waiting & !same_id & !later;
   assign decide_expire = !packet_ready & waiting & timeout_hit;
 
-  // a packet that matches no codeblock is kept if a matching codeblock was granted meanwhile
+  logic apply_drop;
+  logic drop_now;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       apply_settle <= 1'b0;
       apply_ok <= 1'b0;
-      apply_error <= 1'b0;
       apply_discard <= 1'b0;
-      apply_advance <= 1'b0;
+      apply_drop <= 1'b0;
     end else if (step == STEP_EVALUATE) begin
       apply_settle <= decide_use | decide_refuse | decide_keep | decide_expire;
       apply_ok <= decide_use;
-      apply_error <= decide_refuse | decide_keep | decide_expire;
-      apply_discard <= decide_refuse | (decide_discard & !prior_push);
-      apply_advance <= decide_use | decide_refuse | (decide_discard & !prior_push);
+      apply_discard <= decide_refuse;
+      apply_drop <= decide_discard;
     end else begin
       apply_settle <= 1'b0;
       apply_ok <= 1'b0;
-      apply_error <= 1'b0;
       apply_discard <= 1'b0;
-      apply_advance <= 1'b0;
+      apply_drop <= 1'b0;
     end
   end
+
+  // a header taken at the port during the decision still saves its packet
+  assign drop_now = apply_drop & !(header_arrived & (header_arrived_id == packet_head_id));
+  assign apply_advance = apply_ok | apply_discard | drop_now;
 
   assign queue_pop = apply_settle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prior_error <= 1'b0;
       prior_discard <= 1'b0;
     end else begin
-      prior_error <= apply_error;
-      prior_discard <= apply_discard;
+      prior_discard <= apply_discard | drop_now;
     end
   end
 
@@ -544,15 +599,16 @@ module hcb_prior_buffer
   end
 
   // flow control, with room for the beats already on their way
-  localparam int ROW_MARGIN = 3;
-  localparam int SLOT_MARGIN = 3;
+  localparam int ROW_MARGIN = 4;
+  localparam int SLOT_MARGIN = 4;
 
   logic [ROW_INDEX_BITS:0]  rows_used;
   logic [SLOT_BITS:0]       slots_used;
-  logic                     stall;
+  logic                     hold_next;
 
   assign slots_used = push_pointer - free_pointer;
-  assign stall = keep & completes & write_phase;
+  // the port register must stay free while the input register holds
+  assign hold_next = keep & completes & write_phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -560,7 +616,7 @@ module hcb_prior_buffer
       s_prior_tready <= 1'b0;
     end else begin
       rows_used <= rows_used + (ROW_INDEX_BITS+1)'(row_write) - (packet_done ? (ROW_INDEX_BITS+1)'(free_rows) : '0);
-      s_prior_tready <= !stall & (rows_used <= (ROW_INDEX_BITS+1)'(ROWS - ROW_MARGIN)) & (slots_used <= (SLOT_BITS+1)'(SLOTS - SLOT_MARGIN));
+      s_prior_tready <= !hold_next & (rows_used <= (ROW_INDEX_BITS+1)'(ROWS - ROW_MARGIN)) & (slots_used <= (SLOT_BITS+1)'(SLOTS - SLOT_MARGIN));
     end
   end
 

@@ -16,6 +16,7 @@ module hcb_readout
   input  logic [POS_BITS-1:0]                  entry_filler_start,
   input  logic [POS_BITS:0]                    entry_filler_end,
   input  logic [POS_BITS-1:0]                  entry_ncb,
+  input  logic [31:0]                          entry_snapshot,
   output logic                                 entry_take,
   output logic                                 entry_done,
 
@@ -36,9 +37,12 @@ module hcb_readout
 
   // status answers and counted packets
   output logic [7:0]                           status_address,
+  output logic [31:0]                          status_snapshot,
   input  logic [31:0]                          status_data,
   output logic                                 codeblock_done,
   output logic                                 header_error,
+  output logic                                 frame_error,
+  output logic                                 prior_error,
 
   // release to the slices
   output logic                                 release_valid,
@@ -96,6 +100,7 @@ module hcb_readout
   logic                            context_misframed;
   logic                            context_use_prior;
   logic                            context_prior_error;
+  logic [31:0]                     context_snapshot;
 
   logic                            credit;
   logic                            counted;
@@ -115,7 +120,7 @@ module hcb_readout
   assign accepted = context_kind == ENTRY_ACCEPTED;
   assign rejected = context_kind == ENTRY_REJECTED;
   assign status = context_kind == ENTRY_STATUS;
-  assign counted = codeblock_done | header_error;
+  assign counted = codeblock_done | header_error | frame_error | prior_error;
   assign prior_ready = !context_prior | (outcome_valid & (!outcome_ok | beat_valid));
 
   // a status answer waits for the counters of the packets before it
@@ -134,6 +139,7 @@ module hcb_readout
   assign entry_done = issue & last;
   assign timeout_run = context_valid & !context_started & accepted & context_prior & !outcome_valid & committed;
   assign status_address = context_id;
+  assign status_snapshot = context_snapshot;
   assign next_group = context_group + 1'b1;
 
   always_ff @(posedge clk) begin
@@ -169,6 +175,7 @@ module hcb_readout
       context_filler_start <= entry_filler_start;
       context_filler_end <= entry_filler_end;
       context_ncb <= entry_ncb;
+      context_snapshot <= entry_snapshot;
     end else if (issue) begin
       context_left <= context_left - 1'b1;
       context_position <= context_position + 1'b1;
@@ -267,10 +274,14 @@ module hcb_readout
       release_valid <= 1'b0;
       codeblock_done <= 1'b0;
       header_error <= 1'b0;
+      frame_error <= 1'b0;
+      prior_error <= 1'b0;
     end else begin
       release_valid <= issue & accepted;
       codeblock_done <= issue & last & !status;
       header_error <= issue & rejected;
+      frame_error <= issue & last & accepted & misframed;
+      prior_error <= issue & last & accepted & prior_failed;
     end
   end
 

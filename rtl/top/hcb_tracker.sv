@@ -19,10 +19,12 @@ module hcb_tracker
   output logic                        header_grant,
   output logic [GROUP_BITS-1:0]       grant_base,
 
-  // configuration write
+  // configuration write, and the value a status read keeps
   output logic                        config_write,
   output logic [7:0]                  config_address,
   output logic [31:0]                 config_data,
+  output logic [7:0]                  snapshot_address,
+  input  logic [31:0]                 snapshot_data,
 
   // end of each accepted codeblock's stream
   input  logic                        end_valid,
@@ -33,10 +35,11 @@ module hcb_tracker
   output logic [GROUP_BITS-1:0]       read_base,
   output logic [RANGE_BITS-1:0]       read_groups,
 
-  // codeblock expecting a prior
+  // codeblock expecting a prior, or a rejected header that no longer does
   output logic                        prior_push,
   output logic [ID_BITS-1:0]          prior_push_id,
   output logic [RANGE_BITS-1:0]       prior_push_groups,
+  output logic                        prior_cancel,
 
   // slice commits
   input  logic [SLICES-1:0]           commit_valid,
@@ -52,6 +55,7 @@ module hcb_tracker
   output logic [POS_BITS-1:0]         entry_filler_start,
   output logic [POS_BITS:0]           entry_filler_end,
   output logic [POS_BITS-1:0]         entry_ncb,
+  output logic [31:0]                 entry_snapshot,
   input  logic                        entry_take,
   input  logic                        entry_done,
 
@@ -68,52 +72,20 @@ module hcb_tracker
 
   // entry kinds follow header_kind, configuration writes take no entry
   localparam logic [1:0] ENTRY_ACCEPTED = 2'd0;
+  localparam logic [1:0] ENTRY_REJECTED = 2'd1;
   localparam logic [1:0] ENTRY_CONFIG = 2'd2;
 
   localparam int INDEX_BITS = $clog2(TRACKER_ENTRIES);
-  localparam int ENTRY_BITS = 2 + ID_BITS + 1 + 2 * RANGE_BITS + GROUP_BITS + 3 * POS_BITS + 1;
+  localparam int PARAM_BITS = 2 * RANGE_BITS + GROUP_BITS + 3 * POS_BITS + 1;
+  localparam int ENTRY_BITS = 2 + ID_BITS + 1 + PARAM_BITS;
 
-  // header held while the tracker or ring is full
+  // ingress holds the header fields until the cycle after the grant, when the entry is written
   logic                   pending;
-  logic [1:0]             held_kind;
-  logic [ID_BITS-1:0]     held_id;
-  logic                   held_prior;
-  logic [RANGE_BITS-1:0]  held_first;
-  logic [RANGE_BITS-1:0]  held_groups;
-  logic [POS_BITS-1:0]    held_ncb;
-  logic [POS_BITS-1:0]    held_filler_start;
-  logic [POS_BITS-1:0]    held_filler_count;
-
-  always_ff @(posedge clk) begin
-    if (header_valid) begin
-      held_kind <= header_kind;
-      held_id <= header_id;
-      held_prior <= header_prior;
-      held_first <= header_first;
-      held_groups <= header_groups;
-      held_ncb <= header_ncb;
-      held_filler_start <= header_filler_start;
-      held_filler_count <= header_filler_count;
-    end
-  end
-
-  logic [1:0]             kind;
-  logic [ID_BITS-1:0]     id;
-  logic                   prior;
-  logic [RANGE_BITS-1:0]  first;
-  logic [RANGE_BITS-1:0]  groups;
-  logic [POS_BITS-1:0]    ncb;
-  logic [POS_BITS-1:0]    filler_start;
   logic [POS_BITS:0]      filler_end;
 
-  assign kind = header_valid ? header_kind : held_kind;
-  assign id = header_valid ? header_id : held_id;
-  assign prior = header_valid ? header_prior : held_prior;
-  assign first = header_valid ? header_first : held_first;
-  assign groups = header_valid ? header_groups : held_groups;
-  assign ncb = header_valid ? header_ncb : held_ncb;
-  assign filler_start = header_valid ? header_filler_start : held_filler_start;
-  assign filler_end = (POS_BITS+1)'(filler_start) + (POS_BITS+1)'(header_valid ? header_filler_count : held_filler_count);
+  always_ff @(posedge clk) begin
+    filler_end <= (POS_BITS+1)'(header_filler_start) + (POS_BITS+1)'(header_filler_count);
+  end
 
   // grant
   logic                   candidate;
@@ -124,17 +96,18 @@ module hcb_tracker
   logic [INDEX_BITS:0]    entry_count;
   logic                   grant;
   logic                   push;
+  logic                   entry_write;
 
   assign candidate = header_valid | pending;
-  assign needs_entry = kind != ENTRY_CONFIG;
-  assign needs_ring = kind == ENTRY_ACCEPTED;
+  assign needs_entry = header_kind != ENTRY_CONFIG;
+  assign needs_ring = header_kind == ENTRY_ACCEPTED;
   assign grant = candidate & (!needs_entry | !entry_count[INDEX_BITS]) & (!needs_ring | ring_room);
   assign push = grant & needs_entry;
 
   hcb_allocator u_allocator (
     .clk            (clk),
     .rst_n          (rst_n),
-    .request_groups (groups),
+    .request_groups (header_groups),
     .room           (ring_room),
     .allocate       (grant & needs_ring),
     .base           (ring_base),
@@ -142,29 +115,33 @@ module hcb_tracker
     .release_groups (free_groups)
   );
 
-  assign config_write = grant & (kind == ENTRY_CONFIG);
-  assign config_address = id;
+  assign config_write = grant & (header_kind == ENTRY_CONFIG);
+  assign config_address = header_id;
   assign config_data = header_data;
+  assign snapshot_address = header_id;
+  assign prior_cancel = header_valid & (header_kind == ENTRY_REJECTED);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
+      entry_write <= 1'b0;
       header_grant <= 1'b0;
       read_valid <= 1'b0;
       prior_push <= 1'b0;
     end else begin
       pending <= candidate & !grant;
+      entry_write <= push;
       header_grant <= grant;
       read_valid <= grant & needs_ring;
-      prior_push <= grant & needs_ring & prior;
+      prior_push <= grant & needs_ring & header_prior;
     end
   end
 
   always_ff @(posedge clk) begin
     if (grant) begin
       grant_base <= ring_base;
-      prior_push_id <= id;
-      read_groups <= groups;
+      prior_push_id <= header_id;
+      read_groups <= header_groups;
     end
   end
 
@@ -174,11 +151,15 @@ module hcb_tracker
   // entry store
   logic [INDEX_BITS:0]    tail;
   logic [INDEX_BITS:0]    take;
+  logic [PARAM_BITS-1:0]  params_in;
+  logic [PARAM_BITS-1:0]  entry_params;
   logic [ENTRY_BITS-1:0]  entry_in;
   logic [ENTRY_BITS-1:0]  entry_store [TRACKER_ENTRIES];
   logic [ENTRY_BITS-1:0]  entry_out;
 
-  assign entry_in = {kind, id, prior, first, groups, ring_base, filler_start, filler_end, ncb};
+  // a status read keeps its snapshot where a codeblock keeps its range
+  assign params_in = needs_ring ? {header_first, header_groups, grant_base, header_filler_start, filler_end, header_ncb} : PARAM_BITS'(snapshot_data);
+  assign entry_in = {header_kind, header_id, header_prior, params_in};
 
   for (genvar index = 0; index < TRACKER_ENTRIES; index++) begin : g_entry
     logic                   entry_clk;
@@ -186,7 +167,7 @@ module hcb_tracker
 
     hcb_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push & (tail[INDEX_BITS-1:0] == INDEX_BITS'(index))),
+      .enable    (entry_write & (tail[INDEX_BITS-1:0] == INDEX_BITS'(index))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -200,7 +181,9 @@ module hcb_tracker
 
   assign entry_valid = take != tail;
   assign entry_out = entry_store[take[INDEX_BITS-1:0]];
-  assign {entry_kind, entry_id, entry_prior, entry_first, entry_groups, entry_base, entry_filler_start, entry_filler_end, entry_ncb} = entry_out;
+  assign {entry_kind, entry_id, entry_prior, entry_params} = entry_out;
+  assign {entry_first, entry_groups, entry_base, entry_filler_start, entry_filler_end, entry_ncb} = entry_params;
+  assign entry_snapshot = entry_params[31:0];
 
   // an entry stays counted until readout has issued its last beat
   always_ff @(posedge clk) begin
@@ -209,7 +192,7 @@ module hcb_tracker
       take <= '0;
       entry_count <= '0;
     end else begin
-      if (push) begin
+      if (entry_write) begin
         tail <= tail + 1'b1;
       end
       if (entry_take) begin

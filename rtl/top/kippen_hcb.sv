@@ -73,58 +73,55 @@ module kippen_hcb
   assign scan_out[SCAN_CHAINS_TOP-1:0] = '0;
 
   // write datapath
-  logic                          header_valid;
-  logic [1:0]                    header_kind;
-  logic [ID_BITS-1:0]            header_id;
-  logic                          header_prior;
-  logic [RANGE_BITS-1:0]         header_first;
-  logic [RANGE_BITS-1:0]         header_groups;
-  logic [POS_BITS-1:0]           header_ncb;
-  logic [POS_BITS-1:0]           header_filler_start;
-  logic [POS_BITS-1:0]           header_filler_count;
-  logic [31:0]                   header_data;
-  logic                          header_grant;
-  logic [GROUP_BITS-1:0]         grant_base;
-  logic                          end_valid;
-  logic                          end_misframed;
-  logic                          frame_error;
-  logic                          pipe_hold;
-  logic                          queue_full;
-  logic                          beat_valid;
-  logic [BEAT_BITS-1:0]          beat_data;
-  logic [6:0]                    beat_count;
-  logic [2:0]                    beat_phase;
-  logic                          beat_first;
-  logic                          beat_end;
-  logic [7:0]                    beat_row_end;
-  logic [3:0]                    cb_qm;
-  logic [POS_BITS-1:0]           cb_ncomp;
-  logic [POS_BITS-1:0]           cb_filler_start;
-  logic [POS_BITS-1:0]           cb_filler_count;
-  logic [8*POS_BITS-1:0]         cb_row_start;
-  logic [GROUP_BITS-1:0]         cb_ring_offset;
-  logic                          cb_plain;
-  logic                          row_valid;
-  logic [12*WORD_BITS-1:0]       row_data;
-  logic [8*7-1:0]                row_count;
-  logic                          row_first;
-  logic                          row_end;
-  logic [7:0]                    row_last;
-  logic                          seg_valid;
-  logic [12*WORD_BITS-1:0]       seg_data;
-  logic                          seg_end;
-  logic [7:0]                    seg_last;
-  logic [7:0]                    seg_continue;
-  logic [8*3*7-1:0]              seg_slot;
-  logic [8*3*7-1:0]              seg_count;
-  logic [8*3*POS_BITS-1:0]       seg_position;
-  logic [SLICES*8-1:0]           aligned_valid;
-  logic [SLICES*8*BANK_BITS-1:0] aligned_bank;
-  logic [SLICES*8*ROW_BITS-1:0]  aligned_row;
-  logic [SLICES*8*WORD_BITS-1:0] aligned_data;
-  logic [SLICES*8*WORD_LLRS-1:0] aligned_mask;
-  logic [SLICES*8-1:0]           aligned_plain;
-  logic                          aligned_marker;
+  logic                                header_valid;
+  logic [1:0]                          header_kind;
+  logic [ID_BITS-1:0]                  header_id;
+  logic                                header_prior;
+  logic [RANGE_BITS-1:0]               header_first;
+  logic [RANGE_BITS-1:0]               header_groups;
+  logic [POS_BITS-1:0]                 header_ncb;
+  logic [POS_BITS-1:0]                 header_filler_start;
+  logic [POS_BITS-1:0]                 header_filler_count;
+  logic [31:0]                         header_data;
+  logic                                header_grant;
+  logic [GROUP_BITS-1:0]               grant_base;
+  logic                                end_valid;
+  logic                                end_misframed;
+  logic                                frame_error;
+  logic                                pipe_hold;
+  logic                                queue_full;
+  logic                                beat_valid;
+  logic [BEAT_BITS-1:0]                beat_data;
+  logic                                beat_first;
+  logic                                beat_end;
+  logic [3:0]                          beat_qm;
+  logic [2:0]                          beat_phase;
+  logic                                beat_plain;
+  logic [GROUP_BITS+5:0]               beat_filler_position;
+  logic [GROUP_BITS+5:0]               beat_wrap_position;
+  logic [8*7-1:0]                      beat_row_count;
+  logic [7:0]                          beat_row_last;
+  logic [7:0]                          beat_row_stop;
+  logic [8*2-1:0]                      beat_row_segments;
+  logic [8*2*7-1:0]                    beat_row_break;
+  logic [8*2-1:0]                      beat_row_after_filler;
+  logic [8*(GROUP_BITS+6)-1:0]         beat_row_position;
+  logic                                delay_load;
+  logic                                rows_load;
+  logic [12*WORD_BITS-1:0]             row_data;
+  logic [3:0]                          align_qm;
+  logic [12*3-1:0]                     unit_rotate;
+  logic [11:0]                         unit_merge;
+  logic [7:0]                          row_capture;
+  logic [7:0]                          row_capture_unit;
+  logic [SLICES*4*25-1:0]              slot_select;
+  logic [SLICES*8-1:0]                 slot_valid;
+  logic [SLICES*8*BANK_BITS-1:0]       slot_bank;
+  logic [SLICES*8*ROW_BITS-1:0]        slot_row;
+  logic [SLICES*8*WORD_LLRS-1:0]       slot_mask;
+  logic [SLICES*8-1:0]                 slot_plain;
+  logic                                slot_marker;
+  logic [SLICES*8*WORD_BITS-1:0]       slot_data;
 
   logic [SLICES*WRITE_PORTS-1:0]            slice_write_valid;
   logic [SLICES*WRITE_PORTS*BANK_BITS-1:0]  slice_write_bank;
@@ -136,125 +133,115 @@ module kippen_hcb
   logic [SLICES*BANKS_PER_SLICE-1:0]        slice_credit_return;
 
   hcb_ingress u_ingress (
-    .clk                 (clk),
-    .rst_n               (top_rst_n),
-    .s_llr_tdata         (s_llr_tdata),
-    .s_llr_tvalid        (s_llr_tvalid),
-    .s_llr_tlast         (s_llr_tlast),
-    .s_llr_tuser         (s_llr_tuser),
-    .s_llr_tready        (llr_ready),
-    .header_valid        (header_valid),
-    .header_kind         (header_kind),
-    .header_id           (header_id),
-    .header_prior        (header_prior),
-    .header_first        (header_first),
-    .header_groups       (header_groups),
-    .header_ncb          (header_ncb),
-    .header_filler_start (header_filler_start),
-    .header_filler_count (header_filler_count),
-    .header_data         (header_data),
-    .header_grant        (header_grant),
-    .grant_base          (grant_base),
-    .end_valid           (end_valid),
-    .end_misframed       (end_misframed),
-    .frame_error         (frame_error),
-    .pipe_hold           (pipe_hold),
-    .queue_full          (queue_full),
-    .beat_valid          (beat_valid),
-    .beat_data           (beat_data),
-    .beat_count          (beat_count),
-    .beat_phase          (beat_phase),
-    .beat_first          (beat_first),
-    .beat_end            (beat_end),
-    .beat_row_end        (beat_row_end),
-    .cb_qm               (cb_qm),
-    .cb_ncomp            (cb_ncomp),
-    .cb_filler_start     (cb_filler_start),
-    .cb_filler_count     (cb_filler_count),
-    .cb_row_start        (cb_row_start),
-    .cb_ring_offset      (cb_ring_offset),
-    .cb_plain            (cb_plain)
+    .clk                   (clk),
+    .rst_n                 (top_rst_n),
+    .s_llr_tdata           (s_llr_tdata),
+    .s_llr_tvalid          (s_llr_tvalid),
+    .s_llr_tlast           (s_llr_tlast),
+    .s_llr_tuser           (s_llr_tuser),
+    .s_llr_tready          (llr_ready),
+    .header_valid          (header_valid),
+    .header_kind           (header_kind),
+    .header_id             (header_id),
+    .header_prior          (header_prior),
+    .header_first          (header_first),
+    .header_groups         (header_groups),
+    .header_ncb            (header_ncb),
+    .header_filler_start   (header_filler_start),
+    .header_filler_count   (header_filler_count),
+    .header_data           (header_data),
+    .header_grant          (header_grant),
+    .grant_base            (grant_base),
+    .end_valid             (end_valid),
+    .end_misframed         (end_misframed),
+    .frame_error           (frame_error),
+    .pipe_hold             (pipe_hold),
+    .beat_valid            (beat_valid),
+    .beat_data             (beat_data),
+    .beat_first            (beat_first),
+    .beat_end              (beat_end),
+    .beat_qm               (beat_qm),
+    .beat_phase            (beat_phase),
+    .beat_plain            (beat_plain),
+    .beat_filler_position  (beat_filler_position),
+    .beat_wrap_position    (beat_wrap_position),
+    .beat_row_count        (beat_row_count),
+    .beat_row_last         (beat_row_last),
+    .beat_row_stop         (beat_row_stop),
+    .beat_row_segments     (beat_row_segments),
+    .beat_row_break        (beat_row_break),
+    .beat_row_after_filler (beat_row_after_filler),
+    .beat_row_position     (beat_row_position)
   );
 
   hcb_deinterleave u_deinterleave (
-    .clk          (clk),
-    .rst_n        (top_rst_n),
-    .pipe_hold    (pipe_hold),
-    .beat_valid   (beat_valid),
-    .beat_data    (beat_data),
-    .beat_count   (beat_count),
-    .beat_phase   (beat_phase),
-    .beat_first   (beat_first),
-    .beat_end     (beat_end),
-    .beat_row_end (beat_row_end),
-    .cb_qm        (cb_qm),
-    .row_valid    (row_valid),
-    .row_data     (row_data),
-    .row_count    (row_count),
-    .row_first    (row_first),
-    .row_end      (row_end),
-    .row_last     (row_last)
+    .clk        (clk),
+    .delay_load (delay_load),
+    .rows_load  (rows_load),
+    .beat_data  (beat_data),
+    .beat_qm    (beat_qm),
+    .beat_phase (beat_phase),
+    .row_data   (row_data)
   );
 
   hcb_address u_address (
-    .clk             (clk),
-    .rst_n           (top_rst_n),
-    .pipe_hold       (pipe_hold),
-    .row_valid       (row_valid),
-    .row_data        (row_data),
-    .row_count       (row_count),
-    .row_first       (row_first),
-    .row_end         (row_end),
-    .row_last        (row_last),
-    .cb_qm           (cb_qm),
-    .cb_ncomp        (cb_ncomp),
-    .cb_filler_start (cb_filler_start),
-    .cb_filler_count (cb_filler_count),
-    .cb_row_start    (cb_row_start),
-    .seg_valid       (seg_valid),
-    .seg_data        (seg_data),
-    .seg_end         (seg_end),
-    .seg_last        (seg_last),
-    .seg_continue    (seg_continue),
-    .seg_slot        (seg_slot),
-    .seg_count       (seg_count),
-    .seg_position    (seg_position)
+    .clk                   (clk),
+    .rst_n                 (top_rst_n),
+    .beat_valid            (beat_valid),
+    .beat_first            (beat_first),
+    .beat_end              (beat_end),
+    .beat_qm               (beat_qm),
+    .beat_plain            (beat_plain),
+    .beat_filler_position  (beat_filler_position),
+    .beat_wrap_position    (beat_wrap_position),
+    .beat_row_count        (beat_row_count),
+    .beat_row_last         (beat_row_last),
+    .beat_row_stop         (beat_row_stop),
+    .beat_row_segments     (beat_row_segments),
+    .beat_row_break        (beat_row_break),
+    .beat_row_after_filler (beat_row_after_filler),
+    .beat_row_position     (beat_row_position),
+    .queue_full            (queue_full),
+    .pipe_hold             (pipe_hold),
+    .delay_load            (delay_load),
+    .rows_load             (rows_load),
+    .align_qm              (align_qm),
+    .unit_rotate           (unit_rotate),
+    .unit_merge            (unit_merge),
+    .row_capture           (row_capture),
+    .row_capture_unit      (row_capture_unit),
+    .slot_select           (slot_select),
+    .slot_valid            (slot_valid),
+    .slot_bank             (slot_bank),
+    .slot_row              (slot_row),
+    .slot_mask             (slot_mask),
+    .slot_plain            (slot_plain),
+    .slot_marker           (slot_marker)
   );
 
   hcb_align u_align (
-    .clk            (clk),
-    .rst_n          (top_rst_n),
-    .seg_valid      (seg_valid),
-    .seg_data       (seg_data),
-    .seg_end        (seg_end),
-    .seg_last       (seg_last),
-    .seg_continue   (seg_continue),
-    .seg_slot       (seg_slot),
-    .seg_count      (seg_count),
-    .seg_position   (seg_position),
-    .cb_qm          (cb_qm),
-    .cb_ring_offset (cb_ring_offset),
-    .cb_plain       (cb_plain),
-    .pipe_hold      (pipe_hold),
-    .word_valid     (aligned_valid),
-    .word_bank      (aligned_bank),
-    .word_row       (aligned_row),
-    .word_data      (aligned_data),
-    .word_mask      (aligned_mask),
-    .word_plain     (aligned_plain),
-    .word_marker    (aligned_marker)
+    .clk              (clk),
+    .queue_full       (queue_full),
+    .row_data         (row_data),
+    .align_qm         (align_qm),
+    .unit_rotate      (unit_rotate),
+    .unit_merge       (unit_merge),
+    .row_capture      (row_capture),
+    .row_capture_unit (row_capture_unit),
+    .slot_select      (slot_select),
+    .slot_data        (slot_data)
   );
 
   hcb_crossbar u_crossbar (
     .clk                 (clk),
     .rst_n               (top_rst_n),
-    .word_valid          (aligned_valid),
-    .word_bank           (aligned_bank),
-    .word_row            (aligned_row),
-    .word_data           (aligned_data),
-    .word_mask           (aligned_mask),
-    .word_plain          (aligned_plain),
-    .word_marker         (aligned_marker),
+    .slot_valid          (slot_valid),
+    .slot_bank           (slot_bank),
+    .slot_row            (slot_row),
+    .slot_mask           (slot_mask),
+    .slot_plain          (slot_plain),
+    .slot_marker         (slot_marker),
+    .slot_data           (slot_data),
     .queue_full          (queue_full),
     .slice_write_valid   (slice_write_valid),
     .slice_write_bank    (slice_write_bank),
@@ -266,16 +253,35 @@ module kippen_hcb
     .slice_credit_return (slice_credit_return)
   );
 
+  // a codeblock header with the prior flag counts in prior matching from the edge that transfers it
+  logic               header_arrived;
+  logic [ID_BITS-1:0] header_arrived_id;
+
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      header_arrived <= 1'b0;
+    end else begin
+      header_arrived <= s_llr_tvalid & s_llr_tready & s_llr_tuser & (s_llr_tdata[HDR_KIND_LSB +: 4] == KIND_CODEBLOCK) & s_llr_tdata[HDR_PRIOR_BIT];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    header_arrived_id <= s_llr_tdata[HDR_ID_LSB +: ID_BITS];
+  end
+
   // tracker and ring
   logic                       config_write;
   logic [7:0]                 config_address;
   logic [31:0]                config_data;
+  logic [7:0]                 snapshot_address;
+  logic [31:0]                snapshot_data;
   logic                       read_valid;
   logic [GROUP_BITS-1:0]      read_base;
   logic [RANGE_BITS-1:0]      read_groups;
   logic                       prior_push;
   logic [ID_BITS-1:0]         prior_push_id;
   logic [RANGE_BITS-1:0]      prior_push_groups;
+  logic                       prior_cancel;
   logic [SLICES-1:0]          commit_valid;
   logic                       entry_valid;
   logic [1:0]                 entry_kind;
@@ -287,6 +293,7 @@ module kippen_hcb
   logic [POS_BITS-1:0]        entry_filler_start;
   logic [POS_BITS:0]          entry_filler_end;
   logic [POS_BITS-1:0]        entry_ncb;
+  logic [31:0]                entry_snapshot;
   logic                       entry_take;
   logic                       entry_done;
   logic                       committed;
@@ -315,6 +322,8 @@ module kippen_hcb
     .config_write        (config_write),
     .config_address      (config_address),
     .config_data         (config_data),
+    .snapshot_address    (snapshot_address),
+    .snapshot_data       (snapshot_data),
     .end_valid           (end_valid),
     .end_misframed       (end_misframed),
     .read_valid          (read_valid),
@@ -323,6 +332,7 @@ module kippen_hcb
     .prior_push          (prior_push),
     .prior_push_id       (prior_push_id),
     .prior_push_groups   (prior_push_groups),
+    .prior_cancel        (prior_cancel),
     .commit_valid        (commit_valid),
     .entry_valid         (entry_valid),
     .entry_kind          (entry_kind),
@@ -334,6 +344,7 @@ module kippen_hcb
     .entry_filler_start  (entry_filler_start),
     .entry_filler_end    (entry_filler_end),
     .entry_ncb           (entry_ncb),
+    .entry_snapshot      (entry_snapshot),
     .entry_take          (entry_take),
     .entry_done          (entry_done),
     .committed           (committed),
@@ -353,7 +364,6 @@ module kippen_hcb
   logic                  prior_beat_take;
   logic                  timeout_run;
   logic [31:0]           prior_timeout;
-  logic                  prior_error;
   logic                  prior_discard;
 
   hcb_prior_buffer u_prior_buffer (
@@ -365,6 +375,9 @@ module kippen_hcb
     .s_prior_tready    (prior_ready),
     .s_prior_tlast     (s_prior_tlast),
     .s_prior_tuser     (s_prior_tuser),
+    .header_arrived    (header_arrived),
+    .header_arrived_id (header_arrived_id),
+    .prior_cancel      (prior_cancel),
     .prior_push        (prior_push),
     .prior_push_id     (prior_push_id),
     .prior_push_groups (prior_push_groups),
@@ -376,30 +389,36 @@ module kippen_hcb
     .beat_take         (prior_beat_take),
     .timeout_run       (timeout_run),
     .prior_timeout     (prior_timeout),
-    .prior_error       (prior_error),
     .prior_discard     (prior_discard)
   );
 
   // registers
   logic [7:0]   status_address;
+  logic [31:0]  status_snapshot;
   logic [31:0]  status_data;
   logic         codeblock_done;
   logic         header_error;
+  logic         misframed;
+  logic         prior_error;
 
   hcb_csr u_csr (
-    .clk            (clk),
-    .rst_n          (top_rst_n),
-    .write_valid    (config_write),
-    .write_address  (config_address),
-    .write_data     (config_data),
-    .read_address   (status_address),
-    .read_data      (status_data),
-    .codeblock_done (codeblock_done),
-    .header_error   (header_error),
-    .frame_error    (frame_error),
-    .prior_error    (prior_error),
-    .prior_discard  (prior_discard),
-    .prior_timeout  (prior_timeout)
+    .clk              (clk),
+    .rst_n            (top_rst_n),
+    .write_valid      (config_write),
+    .write_address    (config_address),
+    .write_data       (config_data),
+    .snapshot_address (snapshot_address),
+    .snapshot_data    (snapshot_data),
+    .read_address     (status_address),
+    .read_snapshot    (status_snapshot),
+    .read_data        (status_data),
+    .codeblock_done   (codeblock_done),
+    .header_error     (header_error),
+    .misframed        (misframed),
+    .prior_error      (prior_error),
+    .prior_discard    (prior_discard),
+    .frame_error      (frame_error),
+    .prior_timeout    (prior_timeout)
   );
 
   // release, drain and the drain fifo
@@ -438,6 +457,7 @@ module kippen_hcb
     .entry_filler_start (entry_filler_start),
     .entry_filler_end   (entry_filler_end),
     .entry_ncb          (entry_ncb),
+    .entry_snapshot     (entry_snapshot),
     .entry_take         (entry_take),
     .entry_done         (entry_done),
     .committed          (committed),
@@ -452,9 +472,12 @@ module kippen_hcb
     .beat_take          (prior_beat_take),
     .timeout_run        (timeout_run),
     .status_address     (status_address),
+    .status_snapshot    (status_snapshot),
     .status_data        (status_data),
     .codeblock_done     (codeblock_done),
     .header_error       (header_error),
+    .frame_error        (misframed),
+    .prior_error        (prior_error),
     .release_valid      (release_valid),
     .release_prior      (release_prior),
     .release_filler     (release_filler),
