@@ -392,6 +392,24 @@ module hcb_prior_buffer
   assign decide_discard = packet_ready & waiting & !same_id & !later;
   assign decide_expire = !packet_ready & waiting & timeout_hit;
 
+  // late packets of the last timed-out codeblocks are dropped when they arrive, even with no codeblock waiting
+  localparam int EXPIRED = 4;
+
+  logic [EXPIRED-1:0]     expired;
+  logic [ID_BITS-1:0]     expired_id [EXPIRED];
+  logic [EXPIRED-1:0]     expired_match;
+  logic [EXPIRED-1:0]     expired_header;
+  logic [1:0]             expired_next;
+  logic                   decide_late;
+  logic                   apply_expire;
+
+  for (genvar index = 0; index < EXPIRED; index++) begin : g_expired
+    assign expired_match[index] = expired[index] & (expired_id[index] == packet_head_id);
+    assign expired_header[index] = header_arrived & (expired_id[index] == header_arrived_id);
+  end
+
+  assign decide_late = packet_ready & !waiting & (|expired_match) & !later;
+
   logic apply_drop;
   logic drop_now;
 
@@ -401,16 +419,44 @@ module hcb_prior_buffer
       apply_ok <= 1'b0;
       apply_discard <= 1'b0;
       apply_drop <= 1'b0;
+      apply_expire <= 1'b0;
     end else if (step == STEP_EVALUATE) begin
+      apply_expire <= decide_expire;
       apply_settle <= decide_use | decide_refuse | decide_keep | decide_expire;
       apply_ok <= decide_use;
       apply_discard <= decide_refuse;
-      apply_drop <= decide_discard;
+      apply_drop <= decide_discard | decide_late;
     end else begin
       apply_settle <= 1'b0;
       apply_ok <= 1'b0;
       apply_discard <= 1'b0;
       apply_drop <= 1'b0;
+      apply_expire <= 1'b0;
+    end
+  end
+
+  // a header with the same identifier ends the record, so its own early packet is kept
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expired <= '0;
+      expired_next <= '0;
+    end else begin
+      for (int index = 0; index < EXPIRED; index++) begin
+        if (apply_expire & (expired_next == 2'(index))) begin
+          expired[index] <= 1'b1;
+        end else if ((drop_now & expired_match[index]) | expired_header[index]) begin
+          expired[index] <= 1'b0;
+        end
+      end
+      if (apply_expire) begin
+        expired_next <= expired_next + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (apply_expire) begin
+      expired_id[expired_next] <= waiting_id;
     end
   end
 
