@@ -15,13 +15,18 @@ module hcb_allocator
   input  logic [RANGE_BITS-1:0]  release_groups
 );
 
-  logic [GROUP_BITS:0] free_groups;
-  logic [GROUP_BITS:0] taken;
-  logic [GROUP_BITS:0] returned;
+  logic [GROUP_BITS:0]   free_groups;
+  logic [GROUP_BITS+1:0] remaining;
+  logic [GROUP_BITS:0]   returned;
+  logic [GROUP_BITS:0]   kept_sum;
+  logic [GROUP_BITS:0]   taken_sum;
 
-  assign room = free_groups >= (GROUP_BITS+1)'(request_groups);
-  assign taken = allocate ? (GROUP_BITS+1)'(request_groups) : '0;
+  // both sums are formed before the grant is known, which then only selects one
+  assign remaining = (GROUP_BITS+2)'(free_groups) - (GROUP_BITS+2)'(request_groups);
+  assign room = !remaining[GROUP_BITS+1];
   assign returned = release_valid ? (GROUP_BITS+1)'(release_groups) : '0;
+  assign kept_sum = free_groups + returned;
+  assign taken_sum = remaining[GROUP_BITS:0] + returned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -31,7 +36,7 @@ module hcb_allocator
       if (allocate) begin
         base <= base + GROUP_BITS'(request_groups);
       end
-      free_groups <= free_groups - taken + returned;
+      free_groups <= allocate ? taken_sum : kept_sum;
     end
   end
 
