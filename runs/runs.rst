@@ -79,6 +79,16 @@ its figures are marked so.
      - not routed
      - 9,325 (58.3%)
      - 9249a0c
+   * - `slice-06 <slice_05.rst>`_
+     - ``hcb_slice``
+     - detailed placement
+     - +33.7
+     - 0
+     - -8.3
+     - 3
+     - not routed
+     - 9,358 (58.3%)
+     - ff6e62c
    * - `top-01 <top_01.rst>`_
      - ``kippen_hcb``
      - detailed placement
@@ -119,6 +129,16 @@ its figures are marked so.
      - not routed
      - 3,282 (78.5%)
      - 9249a0c
+   * - `top-05 <top_02.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -840.5 (stand-in)
+     - -29,021 (stand-in)
+     - -8.3
+     - 2
+     - not routed
+     - 3,283 (78.5%)
+     - ff6e62c
    * - `check-01 <check_01.rst>`_
      - ``hcb_slice``
      - global placement
@@ -140,5 +160,5 @@ its figures are marked so.
      - 
      - a423753, ba1bf2e, 9249a0c
 
-Placement pictures of the latest runs: `slice-05 <hcb_slice_placement.png>`_
-and `top-04 <kippen_hcb_placement.png>`_ (stand-in netlist).
+Placement pictures of the latest runs: `slice-06 <hcb_slice_placement.png>`_
+and `top-05 <kippen_hcb_placement.png>`_ (stand-in netlist).

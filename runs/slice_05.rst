@@ -1,5 +1,5 @@
-slice-05: even banks to one channel, odd banks to the other
-===========================================================
+slice-05 and slice-06: even banks to one channel, odd banks to the other
+========================================================================
 
 The placements up to slice-04 put every bank's registers in a channel, but
 for the two central columns it was the wrong one. A count of the bank
@@ -68,3 +68,16 @@ Every bank's registers now lie in the channel in front of its pins, between
 (banks 6, 7, 14 and 15, 30% to 47%), whose logic is drawn up towards the
 pins. ``make check-floorplan-slice`` passed. The views of this run are the
 ones the top now uses (top-04).
+
+slice-06 placed the slice of RTL commit 5a6aa78 (40,725 cells, 17,411
+registers, netlist hash 36c058f8) on the same floorplan. Its worst path is
+a bank's read-modify-write data into the macro, at +33.7 ps::
+
+  Startpoint: g_bank[3].u_bank.old_word[24]$_DFF_P_
+  Endpoint: g_bank[3].u_bank.u_ram.u_macro
+                                33.7   slack (MET)
+
+Utilization is 58.34%, 2.1% of the die lies above routing capacity, the
+global route ends 3 tracks short and the forecast expects no violations.
+``scan_en`` reaches its 17,714 pins through 323 buffers, none driving more
+than 68 loads. The check passed.

@@ -1,8 +1,8 @@
-top-02 to top-04: slice pins open to the top
+top-02 to top-05: slice pins open to the top
 ============================================
 
-top-02 repeated top-01 with the abstract opened at the pin edge, top-03
-used the abstract of slice-04 and top-04 that of slice-05. The netlist is the stand-in in both, so setup
+top-02 repeated top-01 with the abstract opened at the pin edge, and top-03,
+top-04 and top-05 used the abstracts of slice-04, slice-05 and slice-06. The netlist is the stand-in in both, so setup
 figures show only its own long paths (an ``m_wb`` output register placed at
 the center in top-02, a 1,024-flop enable in top-03).
 
@@ -14,8 +14,10 @@ the center in top-02, a 1,024-flop enable in top-03).
      - top-02
      - top-03
      - top-04
+     - top-05
    * - slice pins without an access point
      - 2,736
+     - 0
      - 0
      - 0
      - 0
@@ -24,18 +26,21 @@ the center in top-02, a 1,024-flop enable in top-03).
      - 34 tracks
      - 81 tracks
      - 183 tracks
+     - 2 tracks
    * - forecast violations of a first detailed route
      - 3,936
      - 885
      - 1,027
      - 1,060
+     - 1,030
    * - share of the die above 100%
      - 1.1%
      - 1.1%
      - 1.1%
      - 1.3%
+     - 1.1%
 
-The spread between top-02, top-03 and top-04 comes from the stand-in
+The spread from top-02 to top-05 comes from the stand-in
 netlist, whose own logic lands differently with each slice view. The
 crowding that remains lies in the first gcell row of the band below the
 north slices' pins, where 684 pins a slice turn from M5 into the band, and
@@ -50,6 +55,6 @@ wire from the scan ports in the south channel::
   Endpoint: scan_out[12] (output port clocked by clk)
                               -219.5   slack (VIOLATED)
 
-``make check-floorplan-top`` passed on top-03 and top-04: eight macros as planned, all
+``make check-floorplan-top`` passed on top-03, top-04 and top-05: eight macros as planned, all
 ports on their sides, four top chains of 1,217 and 1,218 flops, the two
 synchronizer flops left out.
