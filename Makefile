@@ -1,9 +1,13 @@
 BUILD ?= build
 JOBS ?= 8
 
-.PHONY: all test model signoff clean
+.PHONY: all test ci model signoff clean
 
 all: test
+
+# the landing checks, also the README's test command
+ci test:
+	bash scripts/ci_steps.sh
 
 -include tools/tools.mk
 -include tb/bench.mk

@@ -26,23 +26,61 @@
     "rtl/top/kippen_hcb.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.678168, "target_ns": 0.678168}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.678168,
+      "target_ns": 0.678168
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "kippen_hcb_tb",
-    "files": ["tb/hcb_tb_pkg.sv", "tb/hcb_ref_model.sv", "tb/kippen_hcb_tb.sv"],
+    "files": [
+      "tb/hcb_tb_pkg.sv",
+      "tb/hcb_ref_model.sv",
+      "tb/kippen_hcb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=reset", "+test=backpressure", "+test=registers",
-                 "+test=formats", "+test=errors", "+test=tracker", "+test=prior_timing"],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=formats",
+      "+test=errors",
+      "+test=tracker",
+      "+test=prior_timing"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/hcb_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x256",
+    "hcb_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/kippen_hcb/config.tcl", "sdc": ["constraints/kippen_hcb/func.sdc"]},
-  "goal": {"figure": "bench_llr_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/kippen_hcb/config.tcl",
+    "sdc": [
+      "constraints/kippen_hcb/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_llr_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
