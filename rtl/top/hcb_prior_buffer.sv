@@ -607,7 +607,8 @@ module hcb_prior_buffer
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic slot_clk;
+    logic                      slot_clk;
+    logic [ROW_DATA_BITS-1:0]  stored;
 
     hcb_clock_gate u_gate (
       .clk       (clk),
@@ -618,8 +619,10 @@ module hcb_prior_buffer
 
     // the macro output goes straight into the slot
     always_ff @(posedge slot_clk) begin
-      slot_data[slot] <= ram_read_data;
+      stored <= ram_read_data;
     end
+
+    assign slot_data[slot] = stored;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
