@@ -177,24 +177,255 @@ package hcb_tb_pkg;
     int weight;
   } profile_row_t;
 
-  localparam int PROFILE_ROWS = 8;
+  localparam int PROFILE_ROWS = 10;
 
   function automatic profile_row_t profile_row(int index);
     profile_row_t row;
     case (index)
-      0: row = '{1, 384, 8448, 25344, 8, 9392, 0, 4};
-      1: row = '{1, 384, 8448, 25344, 6, 11262, 24, 3};
-      2: row = '{1, 384, 8448, 25344, 4, 14080, 0, 2};
-      3: row = '{1, 384, 8448, 25344, 2, 28160, 0, 1};
-      4: row = '{2, 384, 3840, 19200, 8, 4800, 16, 3};
-      5: row = '{2, 208, 2080, 10400, 6, 4158, 0, 2};
-      6: row = '{2, 64, 640, 3200, 4, 1280, 8, 1};
-      default: row = '{1, 176, 3872, 11616, 8, 4552, 32, 2};
+      0: row = '{1, 384, 8448, 25344, 8, 9392, 0, 20};
+      1: row = '{1, 384, 8448, 25344, 6, 11262, 24, 15};
+      2: row = '{1, 384, 8448, 25344, 4, 14080, 0, 10};
+      3: row = '{1, 384, 8448, 25344, 2, 28160, 0, 6};
+      4: row = '{2, 384, 3840, 19200, 8, 4800, 16, 12};
+      5: row = '{2, 208, 2080, 10400, 6, 4158, 0, 15};
+      6: row = '{2, 64, 640, 3200, 4, 1280, 8, 5};
+      7: row = '{1, 176, 3872, 11616, 8, 4552, 32, 8};
+      8: row = '{2, 64, 640, 3200, 1, 1920, 0, 5};
+      default: row = '{2, 208, 2080, 10400, 2, 4160, 0, 4};
     endcase
     return row;
   endfunction
 
   localparam int RETRANSMISSION_PERCENT = 10;
+
+  typedef enum int {
+    LLR_RANDOM,
+    LLR_NONZERO,
+    LLR_POSITIVE,
+    LLR_FULL,
+    LLR_ROWS
+  } llr_mode_t;
+
+  // egress ready held low, or low at random, for a while once a stream has sent some beats
+  typedef struct {
+    int trigger;
+    int length;
+    int percent;
+  } stall_t;
+
+  // one segment of stimulus, from one reset to the next
+  class stimulus_plan;
+    llr_item_t llr_items[$];
+    prior_item_t prior_items[$];
+    int packets_pushed = 0;
+    int next_id = 0;
+    int late_ids[$];
+    stall_t decoder_stalls[$];
+    stall_t writeback_stalls[$];
+    int intended_checks[$];
+    int intended_entries[$];
+    stall_t window[2];
+    int window_left[2] = '{0, 0};
+
+    // ready of m_dec (stream 0) or m_wb (stream 1) for the next cycle
+    function bit stall_ready(int stream, int beats);
+      if (window_left[stream] == 0) begin
+        if (stream == 0 && decoder_stalls.size() > 0 && beats >= decoder_stalls[0].trigger) begin
+          window[0] = decoder_stalls.pop_front();
+          window_left[0] = window[0].length;
+        end
+        if (stream == 1 && writeback_stalls.size() > 0 && beats >= writeback_stalls[0].trigger) begin
+          window[1] = writeback_stalls.pop_front();
+          window_left[1] = window[1].length;
+        end
+      end
+      if (window_left[stream] > 0) begin
+        window_left[stream]--;
+        return $urandom_range(99, 0) >= window[stream].percent;
+      end
+      return 1'b1;
+    endfunction
+
+    function int take_id();
+      int id;
+      id = next_id;
+      next_id = (next_id + 1) % 256;
+      return id;
+    endfunction
+
+    function int push_llr(beat_t data, bit user, bit last, int gap = 0, int wait_packets = 0);
+      llr_item_t item;
+      item.data = data;
+      item.user = user;
+      item.last = last;
+      item.gap = gap;
+      item.wait_packets = wait_packets;
+      llr_items.push_back(item);
+      if (user && data[3:0] != 4'd2 && !(data[3:0] == 4'd3 && !last)) packets_pushed++;
+      return llr_items.size() - 1;
+    endfunction
+
+    function byte llr_value(llr_mode_t mode, longint index, int qm);
+      int value;
+      case (mode)
+        LLR_NONZERO: begin
+          value = $urandom_range(127, 1);
+          if ($urandom_range(1, 0) != 0) value = -value;
+        end
+        LLR_POSITIVE: value = $urandom_range(127, 1);
+        LLR_FULL: value = int'($urandom_range(255, 0)) - 128;
+        LLR_ROWS: begin
+          case (index % qm)
+            0: value = 100;
+            1: value = 100;
+            2: value = -100;
+            default: value = 0;
+          endcase
+        end
+        default: value = int'($urandom_range(254, 0)) - 127;
+      endcase
+      return byte'(value);
+    endfunction
+
+    // header, then ceil(E/64) beats with tlast on the last; returns the last beat's index
+    function int push_codeblock(cb_header header, llr_mode_t mode = LLR_RANDOM, int gap = 0,
+                                          int beat_gap = 0, int wait_packets = 0);
+      beat_t beat;
+      int beats;
+      longint index;
+      int last_index;
+      beats = int'((header.e + 63) / 64);
+      last_index = push_llr(header.pack(), 1'b1, 1'b0, gap, wait_packets);
+      for (int beat_number = 0; beat_number < beats; beat_number++) begin
+        for (int lane = 0; lane < 64; lane++) begin
+          index = 64 * longint'(beat_number) + lane;
+          // lanes past E carry noise, which the design must ignore
+          beat[8*lane +: 8] = (index < header.e) ? llr_value(mode, index, header.qm) : 8'($urandom);
+        end
+        last_index = push_llr(beat, 1'b0, beat_number == beats - 1, beat_gap, wait_packets);
+      end
+      return last_index;
+    endfunction
+
+    function void push_prior(int id, int beats, int gap = 0, int beat_gap = 0,
+                                       int wait_beats = 0, int wait_packets = 0,
+                                       llr_mode_t mode = LLR_RANDOM);
+      prior_item_t item;
+      for (int beat_number = 0; beat_number < beats; beat_number++) begin
+        for (int lane = 0; lane < 64; lane++) begin
+          item.data[8*lane +: 8] = llr_value(mode, lane, 1);
+        end
+        item.user = {beat_number == 0, 8'(id)};
+        item.last = beat_number == beats - 1;
+        item.gap = (beat_number == 0) ? gap : beat_gap;
+        item.wait_beats = wait_beats;
+        item.wait_packets = wait_packets;
+        prior_items.push_back(item);
+      end
+    endfunction
+
+    function void push_config(int address, logic [31:0] value, int gap = 0, int wait_packets = 0);
+      beat_t beat;
+      beat = '0;
+      beat[3:0] = 4'd2;
+      beat[15:8] = 8'(address);
+      beat[63:32] = value;
+      void'(push_llr(beat, 1'b1, 1'b1, gap, wait_packets));
+    endfunction
+
+    function void push_status(int address, int gap = 0, int wait_packets = 0);
+      beat_t beat;
+      beat = '0;
+      beat[3:0] = 4'd3;
+      beat[15:8] = 8'(address);
+      void'(push_llr(beat, 1'b1, 1'b1, gap, wait_packets));
+    endfunction
+
+    // every register, once the traffic before has drained
+    function void push_register_dump(int gap = 0);
+      int wait_packets;
+      wait_packets = packets_pushed;
+      for (int address = 0; address < 8; address++) begin
+        push_status(address, (address == 0) ? gap : 0, wait_packets);
+      end
+    endfunction
+
+    function cb_header new_header(int qm, longint e, longint ncb, longint filler_count = 0,
+                                            longint filler_start = 0, longint k0 = 0);
+      cb_header header;
+      header = new();
+      header.id = take_id();
+      header.qm = qm;
+      header.e = e;
+      header.ncb = ncb;
+      header.filler_count = filler_count;
+      header.filler_start = filler_start;
+      header.k0 = k0;
+      header.fit_range();
+      return header;
+    endfunction
+
+    function void clear();
+      llr_items.delete();
+      prior_items.delete();
+      late_ids.delete();
+      intended_checks.delete();
+      intended_entries.delete();
+      decoder_stalls.delete();
+      writeback_stalls.delete();
+      packets_pushed = 0;
+    endfunction
+
+    // a header that fails one check, with beats up to tlast
+    function void push_rejected(cb_header header, int check, int beats = 2);
+      beat_t beat;
+      intended_entries.push_back(packets_pushed);
+      intended_checks.push_back(check);
+      void'(push_llr(header.pack(), 1'b1, beats == 0));
+      for (int beat_number = 0; beat_number < beats; beat_number++) begin
+        beat = {8{$urandom, $urandom}};
+        void'(push_llr(beat, 1'b0, beat_number == beats - 1));
+      end
+    endfunction
+
+    function void push_good();
+      void'(push_codeblock(new_header(6, 960, 1500)));
+    endfunction
+
+    // random traffic for the reset and backpressure runs
+    function void push_random_codeblock(int max_ncb, int prior_percent, int gap = 0);
+      cb_header header;
+      int qm_choice;
+      longint ncb;
+      longint kept;
+      longint e;
+      longint filler;
+      int qms[5] = '{1, 2, 4, 6, 8};
+      int version;
+      qm_choice = qms[$urandom_range(4, 0)];
+      ncb = $urandom_range(max_ncb, 256);
+      filler = ($urandom_range(3, 0) == 0) ? $urandom_range(40, 1) : 0;
+      kept = ncb - filler;
+      e = $urandom_range(int'(kept + kept / 2), 64);
+      e = e - e % qm_choice;
+      if (e == 0) e = qm_choice;
+      header = new_header(qm_choice, e, ncb, filler, (filler != 0) ? $urandom_range(int'(ncb - filler), 1) : 0);
+      version = $urandom_range(3, 0);
+      if (version != 0) begin
+        header.k0 = (version * ncb) / 4;
+        if (filler != 0 && header.k0 >= header.filler_start && header.k0 < header.filler_start + filler) begin
+          header.k0 = header.filler_start + filler;
+          if (header.k0 >= ncb) header.k0 = 0;
+        end
+        header.fit_range();
+      end
+      if ($urandom_range(99, 0) < prior_percent) begin
+        header.prior_flag = 1'b1;
+        push_prior(header.id, int'(header.group_count), 0, $urandom_range(1, 0), llr_items.size());
+      end
+      void'(push_codeblock(header, LLR_RANDOM, gap));
+    endfunction
+  endclass
 
   // slice and bank of a bank model from its instance path
   function automatic int path_slice(string path);

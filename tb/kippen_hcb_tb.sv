@@ -11,20 +11,6 @@ module kippen_hcb_tb;
   localparam int LLR_READY_CYCLES = 300;
   localparam int TRACKER_ENTRIES = 32;
 
-  typedef enum int {
-    LLR_RANDOM,
-    LLR_NONZERO,
-    LLR_POSITIVE,
-    LLR_FULL,
-    LLR_ROWS
-  } llr_mode_t;
-
-  typedef struct {
-    int trigger;
-    int length;
-    int percent;
-  } stall_t;
-
   // clock
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -103,16 +89,8 @@ module kippen_hcb_tb;
   longint unsigned trace_cycles = 0;
 
   // segment under construction
-  llr_item_t llr_items[$];
-  prior_item_t prior_items[$];
-  int packets_pushed = 0;
-  int next_id = 0;
-  int late_ids[$];
-  stall_t decoder_stalls[$];
-  stall_t writeback_stalls[$];
+  stimulus_plan plan = new();
   reference_model model;
-  int intended_checks[$];
-  int intended_entries[$];
   expected_packet decoder_expected[$];
   expected_packet writeback_expected[$];
 
@@ -124,10 +102,6 @@ module kippen_hcb_tb;
   bit prior_present = 1'b0;
   int prior_idle = 0;
   bit inputs_quiet = 1'b0;
-  stall_t decoder_window;
-  stall_t writeback_window;
-  int decoder_window_left = 0;
-  int writeback_window_left = 0;
 
   // monitors
   bit llr_fire = 1'b0;
@@ -151,6 +125,10 @@ module kippen_hcb_tb;
   longint decoder_codeblock_beats = 0;
   longint writeback_codeblock_beats = 0;
   int slip_max = 0;
+  int packets_checked = 0;
+  int beats_checked = 0;
+  int writeback_packets_checked = 0;
+  longint llr_stall_cycles = 0;
   int headers_accepted = 0;
   int in_flight_max = 0;
   longint unsigned last_progress = 0;
@@ -175,146 +153,17 @@ module kippen_hcb_tb;
     $finish;
   endfunction
 
-  // stimulus construction
-  function automatic int take_id();
-    int id;
-    id = next_id;
-    next_id = (next_id + 1) % 256;
-    return id;
-  endfunction
-
-  function automatic int push_llr(beat_t data, bit user, bit last, int gap = 0, int wait_packets = 0);
-    llr_item_t item;
-    item.data = data;
-    item.user = user;
-    item.last = last;
-    item.gap = gap;
-    item.wait_packets = wait_packets;
-    llr_items.push_back(item);
-    if (user && data[3:0] != 4'd2 && !(data[3:0] == 4'd3 && !last)) packets_pushed++;
-    return llr_items.size() - 1;
-  endfunction
-
-  function automatic byte llr_value(llr_mode_t mode, longint index, int qm);
-    int value;
-    case (mode)
-      LLR_NONZERO: begin
-        value = $urandom_range(127, 1);
-        if ($urandom_range(1, 0) != 0) value = -value;
-      end
-      LLR_POSITIVE: value = $urandom_range(127, 1);
-      LLR_FULL: value = int'($urandom_range(255, 0)) - 128;
-      LLR_ROWS: begin
-        case (index % qm)
-          0: value = 100;
-          1: value = 100;
-          2: value = -100;
-          default: value = 0;
-        endcase
-      end
-      default: value = int'($urandom_range(254, 0)) - 127;
-    endcase
-    return byte'(value);
-  endfunction
-
-  // header, then ceil(E/64) beats with tlast on the last; returns the last beat's index
-  function automatic int push_codeblock(cb_header header, llr_mode_t mode = LLR_RANDOM, int gap = 0,
-                                        int beat_gap = 0, int wait_packets = 0);
-    beat_t beat;
-    int beats;
-    longint index;
-    int last_index;
-    beats = int'((header.e + 63) / 64);
-    last_index = push_llr(header.pack(), 1'b1, 1'b0, gap, wait_packets);
-    for (int beat_number = 0; beat_number < beats; beat_number++) begin
-      for (int lane = 0; lane < 64; lane++) begin
-        index = 64 * longint'(beat_number) + lane;
-        // lanes past E carry noise, which the design must ignore
-        beat[8*lane +: 8] = (index < header.e) ? llr_value(mode, index, header.qm) : 8'($urandom);
-      end
-      last_index = push_llr(beat, 1'b0, beat_number == beats - 1, beat_gap, wait_packets);
-    end
-    return last_index;
-  endfunction
-
-  function automatic void push_prior(int id, int beats, int gap = 0, int beat_gap = 0,
-                                     int wait_beats = 0, int wait_packets = 0,
-                                     llr_mode_t mode = LLR_RANDOM);
-    prior_item_t item;
-    for (int beat_number = 0; beat_number < beats; beat_number++) begin
-      for (int lane = 0; lane < 64; lane++) begin
-        item.data[8*lane +: 8] = llr_value(mode, lane, 1);
-      end
-      item.user = {beat_number == 0, 8'(id)};
-      item.last = beat_number == beats - 1;
-      item.gap = (beat_number == 0) ? gap : beat_gap;
-      item.wait_beats = wait_beats;
-      item.wait_packets = wait_packets;
-      prior_items.push_back(item);
-    end
-  endfunction
-
-  function automatic void push_config(int address, logic [31:0] value, int gap = 0, int wait_packets = 0);
-    beat_t beat;
-    beat = '0;
-    beat[3:0] = 4'd2;
-    beat[15:8] = 8'(address);
-    beat[63:32] = value;
-    void'(push_llr(beat, 1'b1, 1'b1, gap, wait_packets));
-  endfunction
-
-  function automatic void push_status(int address, int gap = 0, int wait_packets = 0);
-    beat_t beat;
-    beat = '0;
-    beat[3:0] = 4'd3;
-    beat[15:8] = 8'(address);
-    void'(push_llr(beat, 1'b1, 1'b1, gap, wait_packets));
-  endfunction
-
-  // every register, once the traffic before has drained
-  function automatic void push_register_dump(int gap = 0);
-    int wait_packets;
-    wait_packets = packets_pushed;
-    for (int address = 0; address < 8; address++) begin
-      push_status(address, (address == 0) ? gap : 0, wait_packets);
-    end
-  endfunction
-
-  function automatic cb_header new_header(int qm, longint e, longint ncb, longint filler_count = 0,
-                                          longint filler_start = 0, longint k0 = 0);
-    cb_header header;
-    header = new();
-    header.id = take_id();
-    header.qm = qm;
-    header.e = e;
-    header.ncb = ncb;
-    header.filler_count = filler_count;
-    header.filler_start = filler_start;
-    header.k0 = k0;
-    header.fit_range();
-    return header;
-  endfunction
-
-  function automatic void clear_segment();
-    llr_items.delete();
-    prior_items.delete();
-    late_ids.delete();
-    decoder_stalls.delete();
-    writeback_stalls.delete();
-    packets_pushed = 0;
-  endfunction
-
   // the model sees the segment's beats in the order they are sent
   function automatic void build_model();
     model = new();
-    foreach (late_ids[index]) model.mark_late(late_ids[index]);
-    foreach (llr_items[index]) model.llr_beat(llr_items[index].data, llr_items[index].user, llr_items[index].last);
-    foreach (prior_items[index]) model.prior_beat(prior_items[index].data, prior_items[index].user,
-                                                  prior_items[index].last);
+    foreach (plan.late_ids[index]) model.mark_late(plan.late_ids[index]);
+    foreach (plan.llr_items[index]) model.llr_beat(plan.llr_items[index].data, plan.llr_items[index].user, plan.llr_items[index].last);
+    foreach (plan.prior_items[index]) model.prior_beat(plan.prior_items[index].data, plan.prior_items[index].user,
+                                                  plan.prior_items[index].last);
     model.finish();
     foreach (model.faults[index]) fail({"bench: ", model.faults[index]});
     foreach (model.entries[index]) begin
-      if (model.entries[index].kind == ENTRY_REJECTED && !(index inside {intended_entries})) begin
+      if (model.entries[index].kind == ENTRY_REJECTED && !(index inside {plan.intended_entries})) begin
         fail($sformatf("bench: header of entry %0d fails checks 0x%0h", index,
                        model.entries[index].failed_checks));
       end
@@ -338,8 +187,8 @@ module kippen_hcb_tb;
     writeback_beats_total = 0;
     decoder_codeblock_beats = 0;
     writeback_codeblock_beats = 0;
-    decoder_window_left = 0;
-    writeback_window_left = 0;
+    plan.window_left[0] = 0;
+    plan.window_left[1] = 0;
     headers_accepted = 0;
     llr_edges.delete();
     llr_times.delete();
@@ -457,6 +306,7 @@ module kippen_hcb_tb;
     writeback_held_user = m_wb_tuser;
 
     llr_fire = s_llr_tvalid && s_llr_tready === 1'b1;
+    if (s_llr_tvalid && s_llr_tready !== 1'b1 && llr_ready_seen) llr_stall_cycles++;
     prior_fire = s_prior_tvalid && s_prior_tready === 1'b1;
     decoder_fire = m_dec_tvalid === 1'b1 && m_dec_tready;
     writeback_fire = m_wb_tvalid === 1'b1 && m_wb_tready;
@@ -466,6 +316,8 @@ module kippen_hcb_tb;
       check_beat("m_dec", decoder_expected, decoder_packet, decoder_beat, m_dec_tdata, m_dec_tlast,
                  m_dec_tuser);
       decoder_beats_total++;
+      beats_checked++;
+      if (m_dec_tlast) packets_checked++;
       if (!m_dec_tuser[8]) decoder_codeblock_beats++;
     end
     if (writeback_fire) begin
@@ -473,6 +325,7 @@ module kippen_hcb_tb;
       check_beat("m_wb", writeback_expected, writeback_packet, writeback_beat, m_wb_tdata, m_wb_tlast,
                  m_wb_tuser);
       writeback_beats_total++;
+      if (m_wb_tlast) writeback_packets_checked++;
       writeback_codeblock_beats++;
     end
     if (decoder_codeblock_beats - writeback_codeblock_beats > slip_max) begin
@@ -488,26 +341,13 @@ module kippen_hcb_tb;
     end
   endfunction
 
-  function automatic bit stall_ready(ref stall_t windows[$], ref stall_t window, ref int left,
-                                     input int beats);
-    if (left == 0 && windows.size() > 0 && beats >= windows[0].trigger) begin
-      window = windows.pop_front();
-      left = window.length;
-    end
-    if (left > 0) begin
-      left--;
-      return $urandom_range(99, 0) >= window.percent;
-    end
-    return 1'b1;
-  endfunction
-
   // transfers of the edge just passed, then the next cycle's inputs
   function automatic void advance();
     llr_item_t item;
     prior_item_t prior;
     if (llr_fire || prior_fire || decoder_fire || writeback_fire) last_progress = cycle;
     if (llr_fire) begin
-      if (llr_items[llr_index].user) headers_accepted++;
+      if (plan.llr_items[llr_index].user) headers_accepted++;
       llr_edges.push_back(cycle);
       llr_times.push_back($realtime);
       llr_index++;
@@ -521,15 +361,15 @@ module kippen_hcb_tb;
     end
     if (headers_accepted - decoder_packet > in_flight_max) in_flight_max = headers_accepted - decoder_packet;
 
-    if (!llr_present && llr_index < llr_items.size()) begin
-      item = llr_items[llr_index];
+    if (!llr_present && llr_index < plan.llr_items.size()) begin
+      item = plan.llr_items[llr_index];
       if (decoder_packet >= item.wait_packets) begin
         if (llr_idle >= item.gap) llr_present = 1'b1;
         else llr_idle++;
       end
     end
-    if (!prior_present && prior_index < prior_items.size()) begin
-      prior = prior_items[prior_index];
+    if (!prior_present && prior_index < plan.prior_items.size()) begin
+      prior = plan.prior_items[prior_index];
       if (decoder_packet >= prior.wait_packets && llr_index >= prior.wait_beats) begin
         if (prior_idle >= prior.gap) prior_present = 1'b1;
         else prior_idle++;
@@ -537,16 +377,15 @@ module kippen_hcb_tb;
     end
 
     drive_inputs();
-    m_dec_tready <= stall_ready(decoder_stalls, decoder_window, decoder_window_left, decoder_beats_total);
-    m_wb_tready <= stall_ready(writeback_stalls, writeback_window, writeback_window_left,
-                               writeback_beats_total);
+    m_dec_tready <= plan.stall_ready(0, decoder_beats_total);
+    m_wb_tready <= plan.stall_ready(1, writeback_beats_total);
   endfunction
 
   function automatic void drive_inputs();
     llr_item_t item;
     prior_item_t prior;
     if (llr_present && !inputs_quiet) begin
-      item = llr_items[llr_index];
+      item = plan.llr_items[llr_index];
       s_llr_tvalid <= 1'b1;
       s_llr_tdata <= item.data;
       s_llr_tuser <= item.user;
@@ -558,7 +397,7 @@ module kippen_hcb_tb;
       s_llr_tlast <= 1'b0;
     end
     if (prior_present && !inputs_quiet) begin
-      prior = prior_items[prior_index];
+      prior = plan.prior_items[prior_index];
       s_prior_tvalid <= 1'b1;
       s_prior_tdata <= prior.data;
       s_prior_tuser <= prior.user;
@@ -571,24 +410,36 @@ module kippen_hcb_tb;
     end
   endfunction
 
+  // the checks and drivers run every cycle, and the tests wait for cycle_done
+  bit engine_on = 1'b0;
+  event cycle_done;
+
+  always @(negedge clk) begin
+    if (engine_on) sample();
+  end
+
+  always @(posedge clk) begin
+    if (engine_on) begin
+      cycle++;
+      advance();
+      if (cycle > cycle_limit) fatal_end("cycle limit reached");
+      ->cycle_done;
+    end
+  end
+
   task automatic tick();
-    @(negedge clk);
-    sample();
-    @(posedge clk);
-    cycle++;
-    advance();
-    if (cycle > cycle_limit) fatal_end("cycle limit reached");
+    @(cycle_done);
   endtask
 
   function automatic bit segment_done();
-    return llr_index == llr_items.size() && prior_index == prior_items.size() &&
+    return llr_index == plan.llr_items.size() && prior_index == plan.prior_items.size() &&
            decoder_packet == decoder_expected.size() && writeback_packet == writeback_expected.size();
   endfunction
 
   function automatic string segment_state();
     return $sformatf("s_llr beat %0d of %0d, s_prior beat %0d of %0d, m_dec packet %0d of %0d, m_wb packet %0d of %0d",
-                     llr_index, llr_items.size(), prior_index,
-                     prior_items.size(), decoder_packet, decoder_expected.size(), writeback_packet,
+                     llr_index, plan.llr_items.size(), prior_index,
+                     plan.prior_items.size(), decoder_packet, decoder_expected.size(), writeback_packet,
                      writeback_expected.size());
   endfunction
 
@@ -644,8 +495,11 @@ module kippen_hcb_tb;
 
   longint workload_llrs = 0;
   longint workload_groups = 0;
+  longint workload_beats = 0;
   int workload_first_beat = 0;
   int workload_last_beat = 0;
+
+  int retransmission_percent = RETRANSMISSION_PERCENT;
 
   function automatic void build_workload(int codeblocks);
     profile_row_t row;
@@ -653,23 +507,35 @@ module kippen_hcb_tb;
     cb_header first;
     int last_index;
     int retransmissions;
+    int drawn[PROFILE_ROWS];
+    int pick;
     retransmissions = 0;
+    foreach (drawn[index]) drawn[index] = 0;
     for (int number = 0; number < codeblocks; number++) begin
-      row = profile_row(draw_row());
-      header = new_header(row.qm, row.e, row.ncb, row.filler, row.info_bits - row.filler - 2 * row.lifting);
-      if ($urandom_range(99, 0) < RETRANSMISSION_PERCENT) begin
+      pick = draw_row();
+      drawn[pick]++;
+      row = profile_row(pick);
+      header = plan.new_header(row.qm, row.e, row.ncb, row.filler, row.info_bits - row.filler - 2 * row.lifting);
+      if ($urandom_range(99, 0) < retransmission_percent) begin
         first = header.copy();
         header.k0 = redundancy_start(row.base_graph, 2, row.ncb, row.lifting);
         header.fit_range(first.first_group, first.group_count);
         header.prior_flag = 1'b1;
-        push_prior(header.id, int'(header.group_count));
+        plan.push_prior(header.id, int'(header.group_count));
         retransmissions++;
       end
-      last_index = push_codeblock(header);
+      last_index = plan.push_codeblock(header);
       if (number == 0) workload_first_beat = last_index - int'((header.e + 63) / 64);
       workload_last_beat = last_index;
       workload_llrs += header.e;
       workload_groups += header.group_count;
+      workload_beats += (header.e + 63) / 64 + 1;
+    end
+    for (int index = 0; index < PROFILE_ROWS; index++) begin
+      row = profile_row(index);
+      $display("profile row %0d: BG%0d Zc %0d K %0d Ncb %0d Qm %0d E %0d filler %0d weight %0d, %0d drawn", index,
+               row.base_graph, row.lifting, row.info_bits, row.ncb, row.qm, row.e, row.filler, row.weight,
+               drawn[index]);
     end
     $display("workload: %0d codeblocks, %0d retransmissions, %0d LLRs, %0d output groups", codeblocks,
              retransmissions, workload_llrs, workload_groups);
@@ -679,6 +545,9 @@ module kippen_hcb_tb;
     int codeblocks;
     real rate;
     if (!$value$plusargs("codeblocks=%d", codeblocks)) codeblocks = 64;
+    if (!$value$plusargs("retransmission_percent=%d", retransmission_percent)) begin
+      retransmission_percent = RETRANSMISSION_PERCENT;
+    end
     build_workload(codeblocks);
     reset_into_segment(RESET_CYCLES + 2, 1'b0);
     run_segment();
@@ -686,7 +555,24 @@ module kippen_hcb_tb;
     rate = real'(workload_llrs) / real'(llr_edges[workload_last_beat] - llr_edges[workload_first_beat] + 1);
     $display("FIGURE llr_per_cycle %0.2f", rate);
     $display("FIGURE egress_bound_llr_per_cycle %0.2f", real'(workload_llrs) / real'(workload_groups));
+    $display("ingress: %0d beats, %0d cycles with s_llr_tready low, %0.2f LLRs per cycle with four per header",
+             workload_beats, llr_stall_cycles, real'(workload_llrs) / real'(workload_beats + 4 * codeblocks));
   endtask
+
+  // cycles from the given LLR beat to the last write with LLRs in it before the next header
+  function automatic int last_write_lag(int beat_index);
+    realtime limit;
+    int lag;
+    lag = -1;
+    limit = (beat_index + 1 < llr_times.size()) ? llr_times[beat_index + 1] : $realtime;
+    foreach (bank_writes[index]) begin
+      if (bank_writes[index].data != '0 && bank_writes[index].stamp > llr_times[beat_index] &&
+          bank_writes[index].stamp < limit) begin
+        lag = $rtoi((bank_writes[index].stamp - llr_times[beat_index]) / clock_period + 0.5);
+      end
+    end
+    return lag;
+  endfunction
 
   // latency, one codeblock at a time
   task automatic test_latency();
@@ -710,28 +596,28 @@ module kippen_hcb_tb;
     // single-beat codeblocks of whole words, which wait for no port or bank, one region each
     for (int number = 0; number < 40; number++) begin
       qm = qms[number % 5];
-      header = new_header(qm, (qm == 6) ? 48 : 64, 64);
-      last_beats.push_back(push_codeblock(header, LLR_NONZERO, 30, 2, packets_pushed));
+      header = plan.new_header(qm, (qm == 6) ? 48 : 64, 64);
+      last_beats.push_back(plan.push_codeblock(header, LLR_NONZERO, 30, 2, plan.packets_pushed));
       measured_beats.push_back(last_beats[$]);
     end
 
     // longer codeblocks for the early-decode latency, one of repeats and one with a prior
-    header = new_header(6, 1536, 3200);
-    last_beats.push_back(push_codeblock(header, LLR_NONZERO, 30, 0, packets_pushed));
-    header = new_header(8, 1024, 1600);
-    last_beats.push_back(push_codeblock(header, LLR_NONZERO, 30, 0, packets_pushed));
-    header = new_header(2, 1280, 1280);
-    last_beats.push_back(push_codeblock(header, LLR_NONZERO, 30, 0, packets_pushed));
-    header = new_header(4, 1024, 2048);
-    last_beats.push_back(push_codeblock(header, LLR_NONZERO, 30, 0, packets_pushed));
-    header = new_header(1, 640, 1024);
-    last_beats.push_back(push_codeblock(header, LLR_NONZERO, 30, 0, packets_pushed));
-    header = new_header(2, 768, 256);
-    last_beats.push_back(push_codeblock(header, LLR_POSITIVE, 30, 0, packets_pushed));
-    header = new_header(6, 1152, 1536, 24, 900);
+    header = plan.new_header(6, 1536, 3200);
+    last_beats.push_back(plan.push_codeblock(header, LLR_NONZERO, 30, 0, plan.packets_pushed));
+    header = plan.new_header(8, 1024, 1600);
+    last_beats.push_back(plan.push_codeblock(header, LLR_NONZERO, 30, 0, plan.packets_pushed));
+    header = plan.new_header(2, 1280, 1280);
+    last_beats.push_back(plan.push_codeblock(header, LLR_NONZERO, 30, 0, plan.packets_pushed));
+    header = plan.new_header(4, 1024, 2048);
+    last_beats.push_back(plan.push_codeblock(header, LLR_NONZERO, 30, 0, plan.packets_pushed));
+    header = plan.new_header(1, 640, 1024);
+    last_beats.push_back(plan.push_codeblock(header, LLR_NONZERO, 30, 0, plan.packets_pushed));
+    header = plan.new_header(2, 768, 256);
+    last_beats.push_back(plan.push_codeblock(header, LLR_POSITIVE, 30, 0, plan.packets_pushed));
+    header = plan.new_header(6, 1152, 1536, 24, 900);
     header.prior_flag = 1'b1;
-    push_prior(header.id, int'(header.group_count), 0, 0, 0, packets_pushed);
-    last_beats.push_back(push_codeblock(header, LLR_NONZERO, 60, 0, packets_pushed));
+    plan.push_prior(header.id, int'(header.group_count), 0, 0, 0, plan.packets_pushed);
+    last_beats.push_back(plan.push_codeblock(header, LLR_NONZERO, 60, 0, plan.packets_pushed));
 
     reset_into_segment(RESET_CYCLES + 2, 1'b0);
     while (!llr_ready_seen) tick();
@@ -758,7 +644,7 @@ module kippen_hcb_tb;
       end
       beat_index = -1;
       foreach (llr_times[item]) begin
-        if (!llr_items[item].user && llr_times[item] < bank_writes[index].stamp) beat_index = item;
+        if (!plan.llr_items[item].user && llr_times[item] < bank_writes[index].stamp) beat_index = item;
       end
       if (beat_index < 0) begin
         fail($sformatf("write to %s row %0d before any LLR beat", bank_writes[index].path,
@@ -797,8 +683,8 @@ module kippen_hcb_tb;
       if (measured > early_max) early_max = measured;
       if (measured < early_min) early_min = measured;
       if (measured != EARLY_DECODE_LATENCY) begin
-        fail($sformatf("early-decode latency of codeblock %0d is %0d, specified %0d", index, measured,
-                       EARLY_DECODE_LATENCY));
+        fail($sformatf("early-decode latency of codeblock %0d is %0d, specified %0d (last LLR write %0d cycles after its beat)",
+                       index, measured, EARLY_DECODE_LATENCY, last_write_lag(last_beats[index])));
       end
     end
     $display("FIGURE write_latency_max %0d", write_max);
@@ -806,68 +692,33 @@ module kippen_hcb_tb;
     $display("FIGURE early_decode_latency %0d", early_max);
   endtask
 
-  // random traffic for the reset and backpressure runs
-  function automatic void push_random_codeblock(int max_ncb, int prior_percent, int gap = 0);
-    cb_header header;
-    int qm_choice;
-    longint ncb;
-    longint kept;
-    longint e;
-    longint filler;
-    int qms[5] = '{1, 2, 4, 6, 8};
-    int version;
-    qm_choice = qms[$urandom_range(4, 0)];
-    ncb = $urandom_range(max_ncb, 256);
-    filler = ($urandom_range(3, 0) == 0) ? $urandom_range(40, 1) : 0;
-    kept = ncb - filler;
-    e = $urandom_range(int'(kept + kept / 2), 64);
-    e = e - e % qm_choice;
-    if (e == 0) e = qm_choice;
-    header = new_header(qm_choice, e, ncb, filler, (filler != 0) ? $urandom_range(int'(ncb - filler), 1) : 0);
-    version = $urandom_range(3, 0);
-    if (version != 0) begin
-      header.k0 = (version * ncb) / 4;
-      if (filler != 0 && header.k0 >= header.filler_start && header.k0 < header.filler_start + filler) begin
-        header.k0 = header.filler_start + filler;
-        if (header.k0 >= ncb) header.k0 = 0;
-      end
-      header.fit_range();
-    end
-    if ($urandom_range(99, 0) < prior_percent) begin
-      header.prior_flag = 1'b1;
-      push_prior(header.id, int'(header.group_count), 0, $urandom_range(1, 0));
-    end
-    void'(push_codeblock(header, LLR_RANDOM, gap));
-  endfunction
-
   task automatic test_reset();
     int reset_point;
     for (int round = 0; round < 5; round++) begin
-      clear_segment();
-      push_status(1);
-      push_status(7);
-      push_status(2);
-      push_status(4);
-      push_config(7, $urandom);
-      push_config(1, 2000 + round);
+      plan.clear();
+      plan.push_status(1);
+      plan.push_status(7);
+      plan.push_status(2);
+      plan.push_status(4);
+      plan.push_config(7, $urandom);
+      plan.push_config(1, 2000 + round);
       for (int number = 0; number < 24; number++) begin
-        push_random_codeblock(3000, 30);
-        if (number == 10) push_status(2);
+        plan.push_random_codeblock(3000, 30);
+        if (number == 10) plan.push_status(2);
       end
-      push_register_dump();
+      plan.push_register_dump();
       for (int stall = 0; stall < 6; stall++) begin
-        decoder_stalls.push_back('{stall * 120 + $urandom_range(60, 0), $urandom_range(40, 5), 100});
-        writeback_stalls.push_back('{stall * 120 + $urandom_range(60, 0), $urandom_range(40, 5), 100});
+        plan.decoder_stalls.push_back('{stall * 120 + $urandom_range(60, 0), $urandom_range(40, 5), 100});
+        plan.writeback_stalls.push_back('{stall * 120 + $urandom_range(60, 0), $urandom_range(40, 5), 100});
       end
       reset_into_segment((round == 0) ? RESET_CYCLES + 2 : RESET_CYCLES, round[0]);
       if (round == 4) begin
         run_segment();
       end else begin
         while (!llr_ready_seen) tick();
-        reset_point = $urandom_range(1200, 200);
-        $display("reset %0d after %0d cycles of traffic: %s", round, reset_point, segment_state());
+        reset_point = $urandom_range(500, 60);
         run_segment(reset_point);
-        $display("reset %0d at: %s", round, segment_state());
+        $display("reset %0d after %0d cycles of traffic, at %s", round, reset_point, segment_state());
       end
     end
     drain(64);
@@ -875,18 +726,18 @@ module kippen_hcb_tb;
 
   task automatic test_backpressure();
     for (int number = 0; number < 28; number++) begin
-      push_random_codeblock((number % 5 == 0) ? 25344 : 4000, 20);
-      if (number % 9 == 4) push_status(2);
+      plan.push_random_codeblock((number % 5 == 0) ? 25344 : 4000, 20);
+      if (number % 9 == 4) plan.push_status(2);
     end
-    push_register_dump();
-    decoder_stalls.push_back('{20, 400, 100});
-    writeback_stalls.push_back('{400, 300, 100});
-    decoder_stalls.push_back('{900, 200, 100});
-    writeback_stalls.push_back('{900, 200, 100});
-    decoder_stalls.push_back('{1200, 600, 40});
-    writeback_stalls.push_back('{1200, 600, 60});
-    decoder_stalls.push_back('{2000, 1200, 100});
-    writeback_stalls.push_back('{2600, 800, 30});
+    plan.push_register_dump();
+    plan.decoder_stalls.push_back('{20, 400, 100});
+    plan.writeback_stalls.push_back('{400, 300, 100});
+    plan.decoder_stalls.push_back('{900, 200, 100});
+    plan.writeback_stalls.push_back('{900, 200, 100});
+    plan.decoder_stalls.push_back('{1200, 600, 40});
+    plan.writeback_stalls.push_back('{1200, 600, 60});
+    plan.decoder_stalls.push_back('{2000, 1200, 100});
+    plan.writeback_stalls.push_back('{2600, 800, 30});
     reset_into_segment(RESET_CYCLES + 2, 1'b0);
     run_segment();
     drain(64);
@@ -897,49 +748,49 @@ module kippen_hcb_tb;
     cb_header header;
     int last_index;
     int waiting;
-    for (int address = 0; address < 8; address++) push_status(address);
-    push_status(8'h08);
-    push_status(8'h80);
-    push_status(8'hff);
-    push_config(7, 32'ha5a5_5a5a);
-    push_status(7);
-    push_config(1, 32'd300);
-    push_status(1);
-    push_config(0, 32'h1234_5678);
-    push_config(2, 32'd77);
-    push_config(8'h20, 32'd5);
-    push_status(0);
-    push_status(2);
-    push_status(8'h20);
+    for (int address = 0; address < 8; address++) plan.push_status(address);
+    plan.push_status(8'h08);
+    plan.push_status(8'h80);
+    plan.push_status(8'hff);
+    plan.push_config(7, 32'ha5a5_5a5a);
+    plan.push_status(7);
+    plan.push_config(1, 32'd300);
+    plan.push_status(1);
+    plan.push_config(0, 32'h1234_5678);
+    plan.push_config(2, 32'd77);
+    plan.push_config(8'h20, 32'd5);
+    plan.push_status(0);
+    plan.push_status(2);
+    plan.push_status(8'h20);
 
     // status reads between codeblocks
-    void'(push_codeblock(new_header(8, 2048, 4096)));
-    void'(push_codeblock(new_header(6, 1200, 2000)));
-    push_status(2);
-    void'(push_codeblock(new_header(4, 640, 1024)));
-    push_status(2);
-    push_status(3);
-    void'(push_codeblock(new_header(2, 3000, 1000)));
-    push_config(7, 32'hffff_ffff);
-    push_status(7);
-    void'(push_codeblock(new_header(8, 4096, 3000)));
+    void'(plan.push_codeblock(plan.new_header(8, 2048, 4096)));
+    void'(plan.push_codeblock(plan.new_header(6, 1200, 2000)));
+    plan.push_status(2);
+    void'(plan.push_codeblock(plan.new_header(4, 640, 1024)));
+    plan.push_status(2);
+    plan.push_status(3);
+    void'(plan.push_codeblock(plan.new_header(2, 3000, 1000)));
+    plan.push_config(7, 32'hffff_ffff);
+    plan.push_status(7);
+    void'(plan.push_codeblock(plan.new_header(8, 4096, 3000)));
 
     // a shorter time-out written while a codeblock waits ends its wait
-    push_config(1, 32'd1024);
-    header = new_header(6, 960, 1200);
+    plan.push_config(1, 32'd1024);
+    header = plan.new_header(6, 960, 1200);
     header.prior_flag = 1'b1;
     waiting = header.id;
-    late_ids.push_back(waiting);
-    last_index = push_codeblock(header);
-    push_config(1, 32'd40, 200);
-    push_status(1);
-    push_prior(waiting, int'(header.group_count), 0, 0, 0, packets_pushed);
-    push_config(1, 32'd1024, 0, packets_pushed);
-    header = new_header(8, 1024, 2048);
+    plan.late_ids.push_back(waiting);
+    last_index = plan.push_codeblock(header);
+    plan.push_config(1, 32'd40, 200);
+    plan.push_status(1);
+    plan.push_prior(waiting, int'(header.group_count), 0, 0, 0, plan.packets_pushed);
+    plan.push_config(1, 32'd1024, 0, plan.packets_pushed);
+    header = plan.new_header(8, 1024, 2048);
     header.prior_flag = 1'b1;
-    push_prior(header.id, int'(header.group_count), 0, 0, 0, packets_pushed);
-    void'(push_codeblock(header, LLR_RANDOM, 0, 0, packets_pushed));
-    push_register_dump(100);
+    plan.push_prior(header.id, int'(header.group_count), 0, 0, 0, plan.packets_pushed);
+    void'(plan.push_codeblock(header, LLR_RANDOM, 0, 0, plan.packets_pushed));
+    plan.push_register_dump(100);
     reset_into_segment(RESET_CYCLES + 2, 1'b0);
     run_segment();
     drain(64);
@@ -950,61 +801,61 @@ module kippen_hcb_tb;
     int qms[5] = '{1, 2, 4, 6, 8};
 
     // every modulation order
-    foreach (qms[index]) void'(push_codeblock(new_header(qms[index], 96 * qms[index] * 4, 2000)));
+    foreach (qms[index]) void'(plan.push_codeblock(plan.new_header(qms[index], 96 * qms[index] * 4, 2000)));
 
     // the largest codeblock, once plain and once four laps deep
-    void'(push_codeblock(new_header(8, 25344, 25344)));
-    void'(push_codeblock(new_header(8, 101376, 25344)));
+    void'(plan.push_codeblock(plan.new_header(8, 25344, 25344)));
+    void'(plan.push_codeblock(plan.new_header(8, 101376, 25344)));
 
     // repeats where a plain first write would lose an earlier sum
-    void'(push_codeblock(new_header(2, 3000, 1000)));
-    void'(push_codeblock(new_header(2, 52736, 25344)));
-    void'(push_codeblock(new_header(6, 19800, 12672)));
+    void'(plan.push_codeblock(plan.new_header(2, 3000, 1000)));
+    void'(plan.push_codeblock(plan.new_header(2, 52736, 25344)));
+    void'(plan.push_codeblock(plan.new_header(6, 19800, 12672)));
 
     // filler at the end of the buffer, and a read that wraps across the filler
-    void'(push_codeblock(new_header(4, 2400, 3200, 40, 3160, 1600)));
-    void'(push_codeblock(new_header(8, 2400, 3200, 56, 200, 1600)));
-    void'(push_codeblock(new_header(2, 1200, 1000, 24, 976, 500)));
+    void'(plan.push_codeblock(plan.new_header(4, 2400, 3200, 40, 3160, 1600)));
+    void'(plan.push_codeblock(plan.new_header(8, 2400, 3200, 56, 200, 1600)));
+    void'(plan.push_codeblock(plan.new_header(2, 1200, 1000, 24, 976, 500)));
 
     // k0 of every redundancy version, both base graphs
     for (int version = 0; version < 4; version++) begin
-      header = new_header(8, 6000, 25344, 32, 8448 - 32 - 768,
+      header = plan.new_header(8, 6000, 25344, 32, 8448 - 32 - 768,
                           redundancy_start(1, version, 25344, 384));
-      void'(push_codeblock(header));
-      header = new_header(6, 3000, 10400, 0, 0, redundancy_start(2, version, 10400, 208));
-      void'(push_codeblock(header));
+      void'(plan.push_codeblock(header));
+      header = plan.new_header(6, 3000, 10400, 0, 0, redundancy_start(2, version, 10400, 208));
+      void'(plan.push_codeblock(header));
     end
 
     // prior present, and absent on a retransmission
-    header = new_header(4, 4000, 11616, 16, 3872 - 16 - 352, redundancy_start(1, 2, 11616, 176));
+    header = plan.new_header(4, 4000, 11616, 16, 3872 - 16 - 352, redundancy_start(1, 2, 11616, 176));
     header.fit_range(0, 63);
     header.prior_flag = 1'b1;
-    push_prior(header.id, int'(header.group_count), 0, 0, 0, 0, LLR_FULL);
-    void'(push_codeblock(header, LLR_FULL));
-    header = new_header(4, 4000, 11616, 16, 3872 - 16 - 352, redundancy_start(1, 2, 11616, 176));
+    plan.push_prior(header.id, int'(header.group_count), 0, 0, 0, 0, LLR_FULL);
+    void'(plan.push_codeblock(header, LLR_FULL));
+    header = plan.new_header(4, 4000, 11616, 16, 3872 - 16 - 352, redundancy_start(1, 2, 11616, 176));
     header.fit_range(0, 63);
-    void'(push_codeblock(header));
+    void'(plan.push_codeblock(header));
 
     // Ncb not a multiple of 64, whole buffer
-    void'(push_codeblock(new_header(8, 13728, 13728)));
+    void'(plan.push_codeblock(plan.new_header(8, 13728, 13728)));
 
     // a retransmission whose range reaches back to filler outside its span
-    header = new_header(2, 1000, 10400, 40, 1000, redundancy_start(2, 3, 10400, 208));
-    void'(push_codeblock(header));
+    header = plan.new_header(2, 1000, 10400, 40, 1000, redundancy_start(2, 3, 10400, 208));
+    void'(plan.push_codeblock(header));
 
     // four rows over one lap each give 100, 127, 27 and 27
-    void'(push_codeblock(new_header(4, 512, 128), LLR_ROWS));
+    void'(plan.push_codeblock(plan.new_header(4, 512, 128), LLR_ROWS));
 
     // -128 in LLRs and priors
-    header = new_header(8, 1024, 1024);
+    header = plan.new_header(8, 1024, 1024);
     header.prior_flag = 1'b1;
-    push_prior(header.id, int'(header.group_count), 0, 0, 0, 0, LLR_FULL);
-    void'(push_codeblock(header, LLR_FULL));
-    void'(push_codeblock(new_header(2, 2048, 512), LLR_FULL));
+    plan.push_prior(header.id, int'(header.group_count), 0, 0, 0, 0, LLR_FULL);
+    void'(plan.push_codeblock(header, LLR_FULL));
+    void'(plan.push_codeblock(plan.new_header(2, 2048, 512), LLR_FULL));
 
-    decoder_stalls.push_back('{300, 2000, 30});
-    writeback_stalls.push_back('{500, 2000, 30});
-    push_register_dump();
+    plan.decoder_stalls.push_back('{300, 2000, 30});
+    plan.writeback_stalls.push_back('{500, 2000, 30});
+    plan.push_register_dump();
     reset_into_segment(RESET_CYCLES + 2, 1'b0);
     run_segment();
     drain(64);
@@ -1024,22 +875,6 @@ module kippen_hcb_tb;
     end
   endfunction
 
-  // a header that fails one check, with beats up to tlast
-  function automatic void push_rejected(cb_header header, int check, int beats = 2);
-    beat_t beat;
-    intended_entries.push_back(packets_pushed);
-    intended_checks.push_back(check);
-    void'(push_llr(header.pack(), 1'b1, beats == 0));
-    for (int beat_number = 0; beat_number < beats; beat_number++) begin
-      beat = {8{$urandom, $urandom}};
-      void'(push_llr(beat, 1'b0, beat_number == beats - 1));
-    end
-  endfunction
-
-  function automatic void push_good();
-    void'(push_codeblock(new_header(6, 960, 1500)));
-  endfunction
-
   task automatic test_errors();
     cb_header header;
     int last_index;
@@ -1047,194 +882,194 @@ module kippen_hcb_tb;
     int id;
     int groups;
 
-    push_good();
+    plan.push_good();
 
     // each header check alone
-    header = new_header(3, 960, 1500);
-    push_rejected(header, 1 << 1);
-    push_good();
-    header = new_header(4, 960, 25600);
-    push_rejected(header, 1 << 2);
-    push_good();
-    header = new_header(2, 96, 1000, 960, 40);
+    header = plan.new_header(3, 960, 1500);
+    plan.push_rejected(header, 1 << 1);
+    plan.push_good();
+    header = plan.new_header(4, 960, 25600);
+    plan.push_rejected(header, 1 << 2);
+    plan.push_good();
+    header = plan.new_header(2, 96, 1000, 960, 40);
     header.first_group = 0;
     header.group_count = 16;
-    push_rejected(header, 1 << 2);
-    push_good();
-    header = new_header(4, 1200, 2000, 90, 1950);
-    push_rejected(header, 1 << 3);
-    push_good();
-    header = new_header(4, 1200, 2000);
+    plan.push_rejected(header, 1 << 2);
+    plan.push_good();
+    header = plan.new_header(4, 1200, 2000, 90, 1950);
+    plan.push_rejected(header, 1 << 3);
+    plan.push_good();
+    header = plan.new_header(4, 1200, 2000);
     header.k0 = 2000;
     header.first_group = 0;
     header.group_count = 32;
-    push_rejected(header, 1 << 4);
-    push_good();
-    header = new_header(4, 1200, 2000, 64, 500);
+    plan.push_rejected(header, 1 << 4);
+    plan.push_good();
+    header = plan.new_header(4, 1200, 2000, 64, 500);
     header.k0 = 520;
     header.first_group = 0;
     header.group_count = 32;
-    push_rejected(header, 1 << 4);
-    push_good();
-    header = new_header(6, 1000, 2000);
-    push_rejected(header, 1 << 5);
-    push_good();
-    header = new_header(8, 8, 2000);
+    plan.push_rejected(header, 1 << 4);
+    plan.push_good();
+    header = plan.new_header(6, 1000, 2000);
+    plan.push_rejected(header, 1 << 5);
+    plan.push_good();
+    header = plan.new_header(8, 8, 2000);
     header.e = 0;
-    push_rejected(header, 1 << 5, 0);
-    push_good();
-    header = new_header(8, 16400, 2048);
-    push_rejected(header, 1 << 5);
-    push_good();
-    header = new_header(8, 101384, 25344);
-    push_rejected(header, 1 << 5);
-    push_good();
-    header = new_header(8, 960, 1500);
+    plan.push_rejected(header, 1 << 5, 0);
+    plan.push_good();
+    header = plan.new_header(8, 16400, 2048);
+    plan.push_rejected(header, 1 << 5);
+    plan.push_good();
+    header = plan.new_header(8, 101384, 25344);
+    plan.push_rejected(header, 1 << 5);
+    plan.push_good();
+    header = plan.new_header(8, 960, 1500);
     header.group_count = 0;
-    push_rejected(header, (1 << 6) | (1 << 7));
-    push_good();
-    header = new_header(8, 960, 1500);
+    plan.push_rejected(header, (1 << 6) | (1 << 7));
+    plan.push_good();
+    header = plan.new_header(8, 960, 1500);
     header.group_count = 25;
-    push_rejected(header, 1 << 6);
-    push_good();
-    header = new_header(8, 960, 1500);
+    plan.push_rejected(header, 1 << 6);
+    plan.push_good();
+    header = plan.new_header(8, 960, 1500);
     header.group_count = header.group_count - 1;
-    push_rejected(header, 1 << 7);
-    push_good();
-    header = new_header(8, 960, 1500, 32, 1400);
+    plan.push_rejected(header, 1 << 7);
+    plan.push_good();
+    header = plan.new_header(8, 960, 1500, 32, 1400);
     header.group_count = 16;
-    push_rejected(header, 1 << 7);
-    push_good();
-    header = new_header(8, 640, 1500, 0, 0, 1200);
+    plan.push_rejected(header, 1 << 7);
+    plan.push_good();
+    header = plan.new_header(8, 640, 1500, 0, 0, 1200);
     header.first_group = 18;
     header.group_count = 6;
-    push_rejected(header, 1 << 7);
-    push_good();
-    header = new_header(8, 960, 1500);
+    plan.push_rejected(header, 1 << 7);
+    plan.push_good();
+    header = plan.new_header(8, 960, 1500);
     header.kind = 0;
-    push_rejected(header, 1);
-    header = new_header(8, 960, 1500);
+    plan.push_rejected(header, 1);
+    header = plan.new_header(8, 960, 1500);
     header.kind = 9;
-    push_rejected(header, 1, 0);
-    push_good();
+    plan.push_rejected(header, 1, 0);
+    plan.push_good();
 
     // misframed codeblocks: early tlast, tlast on the header, missing tlast, tuser inside
-    header = new_header(6, 960, 1500);
-    last_index = push_codeblock(header);
-    llr_items[last_index - 5].last = 1'b1;
-    llr_items.delete(last_index);
-    llr_items.delete(last_index - 1);
-    llr_items.delete(last_index - 2);
-    llr_items.delete(last_index - 3);
-    llr_items.delete(last_index - 4);
-    push_good();
-    header = new_header(6, 960, 1500);
-    void'(push_llr(header.pack(), 1'b1, 1'b1));
-    push_good();
-    header = new_header(6, 960, 1500);
-    last_index = push_codeblock(header);
-    llr_items[last_index].last = 1'b0;
-    push_good();
-    header = new_header(6, 960, 1500);
-    last_index = push_codeblock(header);
-    llr_items[last_index].last = 1'b0;
-    void'(push_llr({16{$urandom}}, 1'b0, 1'b0));
-    void'(push_llr({16{$urandom}}, 1'b0, 1'b1));
-    push_good();
-    header = new_header(6, 960, 1500);
-    last_index = push_codeblock(header);
-    for (int drop = 0; drop < 8; drop++) llr_items.delete(last_index - drop);
-    push_good();
+    header = plan.new_header(6, 960, 1500);
+    last_index = plan.push_codeblock(header);
+    plan.llr_items[last_index - 5].last = 1'b1;
+    plan.llr_items.delete(last_index);
+    plan.llr_items.delete(last_index - 1);
+    plan.llr_items.delete(last_index - 2);
+    plan.llr_items.delete(last_index - 3);
+    plan.llr_items.delete(last_index - 4);
+    plan.push_good();
+    header = plan.new_header(6, 960, 1500);
+    void'(plan.push_llr(header.pack(), 1'b1, 1'b1));
+    plan.push_good();
+    header = plan.new_header(6, 960, 1500);
+    last_index = plan.push_codeblock(header);
+    plan.llr_items[last_index].last = 1'b0;
+    plan.push_good();
+    header = plan.new_header(6, 960, 1500);
+    last_index = plan.push_codeblock(header);
+    plan.llr_items[last_index].last = 1'b0;
+    void'(plan.push_llr({16{$urandom}}, 1'b0, 1'b0));
+    void'(plan.push_llr({16{$urandom}}, 1'b0, 1'b1));
+    plan.push_good();
+    header = plan.new_header(6, 960, 1500);
+    last_index = plan.push_codeblock(header);
+    for (int drop = 0; drop < 8; drop++) plan.llr_items.delete(last_index - drop);
+    plan.push_good();
 
     // configuration and status without tlast, and beats outside a packet
-    void'(push_llr({480'd0, 32'h5555_0000 | 32'h0000_0702}, 1'b1, 1'b0));
-    void'(push_llr({16{$urandom}}, 1'b0, 1'b1));
-    void'(push_llr({480'd0, 32'h0000_0203}, 1'b1, 1'b0));
-    push_good();
-    void'(push_llr({16{$urandom}}, 1'b0, 1'b0));
-    void'(push_llr({16{$urandom}}, 1'b0, 1'b0));
-    void'(push_llr({16{$urandom}}, 1'b0, 1'b1));
-    push_good();
-    void'(push_llr({16{$urandom}}, 1'b0, 1'b1));
-    push_good();
-    push_register_dump(50);
+    void'(plan.push_llr({480'd0, 32'h5555_0000 | 32'h0000_0702}, 1'b1, 1'b0));
+    void'(plan.push_llr({16{$urandom}}, 1'b0, 1'b1));
+    void'(plan.push_llr({480'd0, 32'h0000_0203}, 1'b1, 1'b0));
+    plan.push_good();
+    void'(plan.push_llr({16{$urandom}}, 1'b0, 1'b0));
+    void'(plan.push_llr({16{$urandom}}, 1'b0, 1'b0));
+    void'(plan.push_llr({16{$urandom}}, 1'b0, 1'b1));
+    plan.push_good();
+    void'(plan.push_llr({16{$urandom}}, 1'b0, 1'b1));
+    plan.push_good();
+    plan.push_register_dump(50);
 
     // priors: a short time-out so that late ones settle quickly
-    push_config(1, 32'd200);
+    plan.push_config(1, 32'd200);
 
     // A missing: B's packet is kept and A combines with zero
-    header = new_header(6, 960, 1500);
+    header = plan.new_header(6, 960, 1500);
     header.prior_flag = 1'b1;
-    last_index = push_codeblock(header);
-    header = new_header(6, 960, 1500);
+    last_index = plan.push_codeblock(header);
+    header = plan.new_header(6, 960, 1500);
     header.prior_flag = 1'b1;
-    last_index = push_codeblock(header);
-    push_prior(header.id, int'(header.group_count), 0, 0, last_index + 1);
+    last_index = plan.push_codeblock(header);
+    plan.push_prior(header.id, int'(header.group_count), 0, 0, last_index + 1);
 
     // unknown identifier ahead of the right packet
-    header = new_header(8, 1600, 3000);
+    header = plan.new_header(8, 1600, 3000);
     header.prior_flag = 1'b1;
-    last_index = push_codeblock(header);
-    push_prior(8'hee, 5, 0, 0, last_index + 1);
-    push_prior(header.id, int'(header.group_count), 0, 0, last_index + 1);
+    last_index = plan.push_codeblock(header);
+    plan.push_prior(8'hee, 5, 0, 0, last_index + 1);
+    plan.push_prior(header.id, int'(header.group_count), 0, 0, last_index + 1);
 
     // short, long and cut packets
-    header = new_header(8, 1600, 3000);
+    header = plan.new_header(8, 1600, 3000);
     header.prior_flag = 1'b1;
-    last_index = push_codeblock(header);
-    push_prior(header.id, int'(header.group_count) - 2, 0, 0, last_index + 1);
-    header = new_header(8, 1600, 3000);
+    last_index = plan.push_codeblock(header);
+    plan.push_prior(header.id, int'(header.group_count) - 2, 0, 0, last_index + 1);
+    header = plan.new_header(8, 1600, 3000);
     header.prior_flag = 1'b1;
-    last_index = push_codeblock(header);
-    push_prior(header.id, int'(header.group_count) + 3, 0, 0, last_index + 1);
-    header = new_header(8, 25344, 25344);
+    last_index = plan.push_codeblock(header);
+    plan.push_prior(header.id, int'(header.group_count) + 3, 0, 0, last_index + 1);
+    header = plan.new_header(8, 25344, 25344);
     header.prior_flag = 1'b1;
-    last_index = push_codeblock(header);
-    push_prior(header.id, 400, 0, 0, last_index + 1);
-    push_good();
-    push_register_dump(50);
+    last_index = plan.push_codeblock(header);
+    plan.push_prior(header.id, 400, 0, 0, last_index + 1);
+    plan.push_good();
+    plan.push_register_dump(50);
 
     // A's prior after A's time-out: only A loses its prior
-    header = new_header(6, 960, 1500);
+    header = plan.new_header(6, 960, 1500);
     header.prior_flag = 1'b1;
-    late_ids.push_back(header.id);
+    plan.late_ids.push_back(header.id);
     groups = int'(header.group_count);
     id = header.id;
-    last_index = push_codeblock(header);
-    push_prior(id, groups, 0, 0, 0, packets_pushed);
-    push_config(1, 32'd1024, 0, packets_pushed);
+    last_index = plan.push_codeblock(header);
+    plan.push_prior(id, groups, 0, 0, 0, plan.packets_pushed);
+    plan.push_config(1, 32'd1024, 0, plan.packets_pushed);
     for (int number = 0; number < 3; number++) begin
-      header = new_header(6, 960 + 96 * number, 1500);
+      header = plan.new_header(6, 960 + 96 * number, 1500);
       header.prior_flag = 1'b1;
-      last_index = push_codeblock(header);
-      push_prior(header.id, int'(header.group_count), 0, 0, 0, packets_pushed - number - 1);
+      last_index = plan.push_codeblock(header);
+      plan.push_prior(header.id, int'(header.group_count), 0, 0, 0, plan.packets_pushed - number - 1);
     end
 
     // a prior for a rejected codeblock is discarded
-    header = new_header(6, 1000, 1500);
+    header = plan.new_header(6, 1000, 1500);
     header.prior_flag = 1'b1;
-    push_rejected(header, 1 << 5);
-    push_prior(header.id, int'(header.group_count), 0, 0, llr_items.size());
-    header = new_header(6, 960, 1500);
+    plan.push_rejected(header, 1 << 5);
+    plan.push_prior(header.id, int'(header.group_count), 0, 0, plan.llr_items.size());
+    header = plan.new_header(6, 960, 1500);
     header.prior_flag = 1'b1;
-    last_index = push_codeblock(header);
-    push_prior(header.id, int'(header.group_count), 0, 0, last_index + 1);
+    last_index = plan.push_codeblock(header);
+    plan.push_prior(header.id, int'(header.group_count), 0, 0, last_index + 1);
 
     // a misframed codeblock still takes its prior
-    header = new_header(6, 960, 1500);
+    header = plan.new_header(6, 960, 1500);
     header.prior_flag = 1'b1;
-    last_index = push_codeblock(header);
-    llr_items[last_index - 3].last = 1'b1;
-    for (int drop = 0; drop < 3; drop++) llr_items.delete(last_index - drop);
-    push_prior(header.id, int'(header.group_count), 0, 0, last_index - 2);
-    push_good();
-    push_register_dump(300);
+    last_index = plan.push_codeblock(header);
+    plan.llr_items[last_index - 3].last = 1'b1;
+    for (int drop = 0; drop < 3; drop++) plan.llr_items.delete(last_index - drop);
+    plan.push_prior(header.id, int'(header.group_count), 0, 0, last_index - 2);
+    plan.push_good();
+    plan.push_register_dump(300);
 
     reset_into_segment(RESET_CYCLES + 2, 1'b0);
-    foreach (intended_entries[index]) begin
-      if (model.entries[intended_entries[index]].failed_checks != intended_checks[index]) begin
+    foreach (plan.intended_entries[index]) begin
+      if (model.entries[plan.intended_entries[index]].failed_checks != plan.intended_checks[index]) begin
         fail($sformatf("bench: rejected header %0d fails checks 0x%0h, meant 0x%0h", index,
-                       model.entries[intended_entries[index]].failed_checks, intended_checks[index]));
+                       model.entries[plan.intended_entries[index]].failed_checks, plan.intended_checks[index]));
       end
     end
     run_segment();
@@ -1256,33 +1091,33 @@ module kippen_hcb_tb;
       ncb = $urandom_range(300, 100);
       e = $urandom_range(int'(ncb), 64);
       e = e - e % qm;
-      header = new_header(qm, e, ncb);
+      header = plan.new_header(qm, e, ncb);
       if (number % 3 == 1) begin
         header.k0 = ncb / 2;
         header.fit_range();
       end
-      void'(push_codeblock(header));
-      if (number % 11 == 5) push_status(2);
+      void'(plan.push_codeblock(header));
+      if (number % 11 == 5) plan.push_status(2);
     end
-    decoder_stalls.push_back('{0, 700, 100});
-    writeback_stalls.push_back('{0, 500, 100});
+    plan.decoder_stalls.push_back('{0, 700, 100});
+    plan.writeback_stalls.push_back('{0, 500, 100});
 
     // hot bank: every row of a beat lands in one word
-    void'(push_codeblock(new_header(8, 512, 64)));
-    void'(push_codeblock(new_header(8, 1024, 128)));
-    void'(push_codeblock(new_header(4, 256, 64)));
-    void'(push_codeblock(new_header(1, 512, 64)));
-    void'(push_codeblock(new_header(8, 512, 100, 36, 50)));
-    void'(push_codeblock(new_header(2, 512, 64), LLR_POSITIVE));
-    void'(push_codeblock(new_header(8, 512, 64), LLR_FULL));
+    void'(plan.push_codeblock(plan.new_header(8, 512, 64)));
+    void'(plan.push_codeblock(plan.new_header(8, 1024, 128)));
+    void'(plan.push_codeblock(plan.new_header(4, 256, 64)));
+    void'(plan.push_codeblock(plan.new_header(1, 512, 64)));
+    void'(plan.push_codeblock(plan.new_header(8, 512, 100, 36, 50)));
+    void'(plan.push_codeblock(plan.new_header(2, 512, 64), LLR_POSITIVE));
+    void'(plan.push_codeblock(plan.new_header(8, 512, 64), LLR_FULL));
     for (int number = 0; number < 12; number++) begin
       qm = qms[$urandom_range(4, 0)];
-      void'(push_codeblock(new_header(8, 8 * 64 * (1 + number % 3), 64 * (1 + number % 3))));
-      void'(push_codeblock(new_header(qm, 120 * qm, 120)));
+      void'(plan.push_codeblock(plan.new_header(8, 8 * 64 * (1 + number % 3), 64 * (1 + number % 3))));
+      void'(plan.push_codeblock(plan.new_header(qm, 120 * qm, 120)));
     end
-    decoder_stalls.push_back('{200, 400, 50});
-    writeback_stalls.push_back('{250, 400, 50});
-    push_register_dump();
+    plan.decoder_stalls.push_back('{200, 400, 50});
+    plan.writeback_stalls.push_back('{250, 400, 50});
+    plan.push_register_dump();
     reset_into_segment(RESET_CYCLES + 2, 1'b0);
     run_segment();
     drain(64);
@@ -1298,44 +1133,44 @@ module kippen_hcb_tb;
     int header_index;
 
     // prior sent once the last LLR beat is in
-    header = new_header(8, 4096, 8000);
+    header = plan.new_header(8, 4096, 8000);
     header.prior_flag = 1'b1;
-    last_index = push_codeblock(header);
-    push_prior(header.id, int'(header.group_count), 0, 0, last_index + 1);
-    void'(push_codeblock(new_header(4, 2000, 3000)));
+    last_index = plan.push_codeblock(header);
+    plan.push_prior(header.id, int'(header.group_count), 0, 0, last_index + 1);
+    void'(plan.push_codeblock(plan.new_header(4, 2000, 3000)));
 
     // a slow prior must be whole before readout
-    header = new_header(8, 2560, 3000);
+    header = plan.new_header(8, 2560, 3000);
     header.prior_flag = 1'b1;
-    header_index = llr_items.size();
-    last_index = push_codeblock(header);
-    push_prior(header.id, int'(header.group_count), 0, 3, header_index + 1);
-    void'(push_codeblock(new_header(6, 1200, 2000)));
+    header_index = plan.llr_items.size();
+    last_index = plan.push_codeblock(header);
+    plan.push_prior(header.id, int'(header.group_count), 0, 3, header_index + 1);
+    void'(plan.push_codeblock(plan.new_header(6, 1200, 2000)));
 
     // a slow short prior leaves the codeblock wholly uncombined
-    header = new_header(8, 2560, 3000);
+    header = plan.new_header(8, 2560, 3000);
     header.prior_flag = 1'b1;
-    header_index = llr_items.size();
-    last_index = push_codeblock(header);
-    push_prior(header.id, int'(header.group_count) - 1, 0, 3, header_index + 1);
-    void'(push_codeblock(new_header(6, 1200, 2000)));
+    header_index = plan.llr_items.size();
+    last_index = plan.push_codeblock(header);
+    plan.push_prior(header.id, int'(header.group_count) - 1, 0, 3, header_index + 1);
+    void'(plan.push_codeblock(plan.new_header(6, 1200, 2000)));
 
     // a slow long prior
-    header = new_header(8, 2560, 3000);
+    header = plan.new_header(8, 2560, 3000);
     header.prior_flag = 1'b1;
-    header_index = llr_items.size();
-    last_index = push_codeblock(header);
-    push_prior(header.id, int'(header.group_count) + 1, 0, 2, header_index + 1);
-    void'(push_codeblock(new_header(2, 1200, 2000)));
+    header_index = plan.llr_items.size();
+    last_index = plan.push_codeblock(header);
+    plan.push_prior(header.id, int'(header.group_count) + 1, 0, 2, header_index + 1);
+    void'(plan.push_codeblock(plan.new_header(2, 1200, 2000)));
 
     // prior with its header, back to back on both streams
     for (int number = 0; number < 6; number++) begin
-      header = new_header(8, 3000 + 512 * number, 6000);
+      header = plan.new_header(8, 3000 + 512 * number, 6000);
       header.prior_flag = 1'b1;
-      push_prior(header.id, int'(header.group_count), 0, 0, llr_items.size());
-      void'(push_codeblock(header));
+      plan.push_prior(header.id, int'(header.group_count), 0, 0, plan.llr_items.size());
+      void'(plan.push_codeblock(header));
     end
-    push_register_dump(50);
+    plan.push_register_dump(50);
     reset_into_segment(RESET_CYCLES + 2, 1'b0);
     run_segment();
     drain(64);
@@ -1352,6 +1187,8 @@ module kippen_hcb_tb;
     bank_writes.delete();
     rst_n = 1'b1;
     repeat (2) @(posedge clk);
+    engine_on = 1'b1;
+    tick();
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -1367,7 +1204,8 @@ module kippen_hcb_tb;
     if (decoder_packet != decoder_expected.size() || writeback_packet != writeback_expected.size()) begin
       fail({"packets missing at the end: ", segment_state()});
     end
-    $display("%0d cycles, %0d errors", cycle, errors);
+    $display("%0d cycles, %0d packets and %0d beats checked on m_dec, %0d packets on m_wb, %0d errors", cycle,
+             packets_checked, beats_checked, writeback_packets_checked, errors);
     if (errors != 0) begin
       $display("BENCH FAIL %0d errors", errors);
     end else begin
