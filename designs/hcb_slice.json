@@ -31,6 +31,7 @@
       "rtl/top/hcb_egress.sv",
       "rtl/top/hcb_csr.sv",
       "rtl/top/kippen_hcb.sv",
+      "tb/models/fakeram7_256x256.sv",
       "tb/hcb_tb_pkg.sv",
       "tb/hcb_ref_model.sv",
       "tb/kippen_hcb_tb.sv"
