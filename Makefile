@@ -1,7 +1,7 @@
 BUILD ?= build
 JOBS ?= 8
 
-.PHONY: all test ci model signoff clean
+.PHONY: all test ci bench model signoff clean
 
 all: test
 
@@ -10,10 +10,13 @@ ci test:
 	bash scripts/ci_steps.sh
 
 -include tools/tools.mk
--include tb/bench.mk
 -include model/model.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+
+# the testbench at the top, through the sign-off command's simulator
+bench:
+	signoff run signoff/kippen_hcb.toml --only design,bench --out $(BUILD)/bench
 
 clean:
 	rm -rf $(BUILD)/*
