@@ -5,7 +5,8 @@ OPENROAD ?= openroad
 SLICE_VIEWS := $(BUILD)/hcb_slice/views
 SLICE_NETLIST := $(BUILD)/hcb_slice/synth/synth.v
 TOP_NETLIST := $(BUILD)/kippen_hcb/synth/synth.v
-SLICE_VIEW_FILES := $(SLICE_VIEWS)/hcb_slice.lef $(SLICE_VIEWS)/hcb_slice_slow.lib $(SLICE_VIEWS)/hcb_slice_fast.lib
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/hcb_slice.lef $(SLICE_VIEWS)/hcb_slice_slow.lib $(SLICE_VIEWS)/hcb_slice_fast.lib \
+  $(SLICE_VIEWS)/hcb_slice_typical.lib
 
 STAGES := 1_floorplan 2_power 3_taps 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
 previous_2_power := 1_floorplan
@@ -100,7 +101,7 @@ $(SLICE_VIEWS)/hcb_slice.lef: $(LAYOUT)/hcb_slice/views.key | $(LAYOUT)/hcb_slic
 	  > $(LAYOUT)/hcb_slice/views_abstract.log 2>&1 || (tail -20 $(LAYOUT)/hcb_slice/views_abstract.log; exit 1)
 
 $(SLICE_VIEWS)/hcb_slice_%.lib: $(LAYOUT)/hcb_slice/views.key | $(LAYOUT)/hcb_slice/7_detail_place.odb
-	$(flow_env_hcb_slice) VIEWS=$(SLICE_VIEWS) VIEW_CORNER=$(if $(filter slow,$*),ss,ff) $(PNR) -exit flow/views.tcl \
+	$(flow_env_hcb_slice) VIEWS=$(SLICE_VIEWS) VIEW_CORNER=$(if $(filter slow,$*),ss,$(if $(filter typical,$*),tt,ff)) $(PNR) -exit flow/views.tcl \
 	  > $(LAYOUT)/hcb_slice/views_$*.log 2>&1 || (tail -20 $(LAYOUT)/hcb_slice/views_$*.log; exit 1)
 
 # targets by level and stage
