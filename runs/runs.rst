@@ -139,6 +139,16 @@ its figures are marked so.
      - not routed
      - 3,283 (78.5%)
      - ff6e62c
+   * - `top-06 <top_06.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -718.8
+     - -2,446,451
+     - -8.4
+     - 64,876
+     - not routed
+     - 26,225 (90.1%)
+     - 54cbb1c
    * - `check-01 <check_01.rst>`_
      - ``hcb_slice``
      - global placement
@@ -161,4 +171,4 @@ its figures are marked so.
      - a423753, ba1bf2e, 9249a0c
 
 Placement pictures of the latest runs: `slice-06 <hcb_slice_placement.png>`_
-and `top-05 <kippen_hcb_placement.png>`_ (stand-in netlist).
+and `top-06 <kippen_hcb_placement.png>`_.
