@@ -381,9 +381,11 @@ Read engine
 ~~~~~~~~~~~
 
 Read commands reach the slices in codeblock order. A slice reads its first
-group at its own commit. It reads later groups ahead of their releases, up
-to three groups beyond the last group released, which covers the bank read
-and keeps one group draining every cycle. Every read is followed by a clear
+group at its own commit. It reads later groups ahead of their releases
+into a hold buffer of eight groups, reads in flight included. A read lands in
+the hold buffer seven cycles after the release that freed its place, so
+fewer than seven groups would let a release at full rate find the buffer
+empty. Every read is followed by a clear
 of the same word. A release carries the prior words and lane flags of the
 group that it opens.
 
@@ -437,7 +439,102 @@ BG2). A tenth of the codeblocks are retransmissions with redundancy version 2
 and a prior, and the rest are first transmissions at k0 = 0. Each output
 range is the smallest one that holds the transmission, the filler and, for a
 retransmission, the first transmission's positions. The testbench defines the
-exact table of codeblocks.
+exact table of codeblocks, given below with the weight of each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BG
+     - Zc
+     - Ncb
+     - Qm
+     - E
+     - Rate
+     - Filler
+     - Weight
+   * - 1
+     - 384
+     - 25,344
+     - 8
+     - 9,392
+     - 0.9
+     - 0
+     - 20
+   * - 1
+     - 384
+     - 25,344
+     - 6
+     - 11,262
+     - 0.75
+     - 24
+     - 15
+   * - 1
+     - 384
+     - 25,344
+     - 4
+     - 14,080
+     - 0.6
+     - 0
+     - 10
+   * - 1
+     - 384
+     - 25,344
+     - 2
+     - 28,160
+     - 0.3
+     - 0
+     - 6
+   * - 2
+     - 384
+     - 19,200
+     - 8
+     - 4,800
+     - 0.8
+     - 16
+     - 12
+   * - 2
+     - 208
+     - 10,400
+     - 6
+     - 4,158
+     - 0.5
+     - 0
+     - 15
+   * - 2
+     - 64
+     - 3,200
+     - 4
+     - 1,280
+     - 0.5
+     - 8
+     - 5
+   * - 1
+     - 176
+     - 11,616
+     - 8
+     - 4,552
+     - 0.85
+     - 32
+     - 8
+   * - 2
+     - 64
+     - 3,200
+     - 1
+     - 1,920
+     - 0.33
+     - 0
+     - 5
+   * - 2
+     - 208
+     - 10,400
+     - 2
+     - 4,160
+     - 0.5
+     - 0
+     - 4
+
+The filler starts at K - F - 2 Zc. The run draws 64 codeblocks from this
+table with a fixed seed.
 
 Bounds
 ~~~~~~
@@ -492,7 +589,12 @@ cycle. These are estimates. The margin over 60 is small, and small codeblocks
 lower both bounds (BG2 with Zc = 64 alone gives 48 to 55 on ingress). If
 every size carried an equal share of the LLRs instead, both would fall to
 about 59. The workload run, ``+test=workload`` of the testbench, measures the
-sustained rate.
+sustained rate. On the table above it measured 58.8 LLRs per cycle with an
+egress bound of 59.0 (commit f8e0fdf), so the table's retransmissions, whose
+ranges span the whole buffer, hold the sustained rate below 60 even with the
+header stall at four cycles. The ingress side also loses about four more
+cycles per codeblock than planned, because ``s_llr_tready`` stays low for
+about 8.5 cycles after each header.
 
 Bank and port load
 ~~~~~~~~~~~~~~~~~~
@@ -786,6 +888,20 @@ latency of every bank, the highest and lowest write latency and the
 early-decode latency. No other run prints these figures. Short scripts
 outside the testbench cover a scan shift through every chain and a
 four-state simulation in which no control output is unknown after reset.
+
+Measured size
+-------------
+
+At first synthesis (slow corner, LVT and SLVT) the slice has 41,698 cells
+(commit a2fe9a8), of which 18,467 are flops, against the estimate of
+60,000. ``BANKS_PER_SLICE`` stays at 16, the top of its range, since the
+slice lies far below the 110,000 cells that one sign-off run fits and fewer
+banks would only make it smaller. The first synthesis of the whole top
+(commit 54cbb1c) has 130,274 cells, of which 33,816 are flops, against the
+estimate of 35,000 plus the drain FIFO. Most of the excess, about 96,000
+cells, is in the write datapath from ``hcb_ingress`` to ``hcb_crossbar``,
+which is being reworked with the same boundary. No function is cut or padded
+to approach either estimate.
 
 Estimates
 ---------
