@@ -897,7 +897,7 @@ At first synthesis (slow corner, LVT and SLVT) the slice has 41,698 cells
 60,000. ``BANKS_PER_SLICE`` stays at 16, the top of its range, since the
 slice lies far below the 110,000 cells that one sign-off run fits and fewer
 banks would only make it smaller. The first synthesis of the whole top
-(commit 54cbb1c) has 130,274 cells, of which 33,816 are flops, against the
+(commit ea974cd) has 130,274 cells, of which 33,816 are flops, against the
 estimate of 35,000 plus the drain FIFO. Most of the excess, about 96,000
 cells, is in the write datapath from ``hcb_ingress`` to ``hcb_crossbar``,
 which is being reworked with the same boundary. No function is cut or padded

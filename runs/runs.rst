@@ -148,7 +148,7 @@ its figures are marked so.
      - 64,876
      - not routed
      - 26,225 (90.1%)
-     - 54cbb1c
+     - ea974cd
    * - `check-01 <check_01.rst>`_
      - ``hcb_slice``
      - global placement

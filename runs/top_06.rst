@@ -2,7 +2,7 @@ top-06: the first top on its own netlist
 ========================================
 
 top-06 is the first placement of the top from its synthesized netlist
-(commit 54cbb1c, 130,274 cells, 33,816 flops), on the views of slice-06. It
+(commit ea974cd, 130,274 cells, 33,816 flops), on the views of slice-06. It
 shows that the top does not fit its floorplan. The cells fill the band, the
 west and east strips and the channel between the south slices, and the
 placer packs them to 90% of the free area.
