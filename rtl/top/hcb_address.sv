@@ -15,47 +15,73 @@ module hcb_address
   input  logic [8*7-1:0]                    beat_row_count,
   input  logic [7:0]                        beat_row_last,
   input  logic [7:0]                        beat_row_stop,
+  input  logic                              beat_hold,
   input  logic [8*2-1:0]                    beat_row_segments,
   input  logic [8*2*7-1:0]                  beat_row_break,
   input  logic [8*2-1:0]                    beat_row_after_filler,
   input  logic [8*(GROUP_BITS+6)-1:0]       beat_row_position,
 
   // flow control
-  input  logic                              queue_full,
+  input  logic                              queue_hold,
   output logic                              pipe_hold,
   output logic                              delay_load,
   output logic                              rows_load,
+  output logic                              pass_advance,
 
   // word forming in the aligner
   output logic [3:0]                        align_qm,
-  output logic [12*3-1:0]                   unit_rotate,
-  output logic [11:0]                       unit_merge,
+  output logic [8*3-1:0]                    row_rotate,
+  output logic [7:0]                        row_merge,
   output logic [7:0]                        row_capture,
-  output logic [7:0]                        row_capture_unit,
-  output logic [SLICES*4*25-1:0]            slot_select,
+  output logic [7:0]                        row_capture_trailing,
 
-  // word fields per slice, two rows of four ports
-  output logic [SLICES*8-1:0]               slot_valid,
-  output logic [SLICES*8*BANK_BITS-1:0]     slot_bank,
-  output logic [SLICES*8*ROW_BITS-1:0]      slot_row,
-  output logic [SLICES*8*WORD_LLRS-1:0]     slot_mask,
-  output logic [SLICES*8-1:0]               slot_plain,
-  output logic                              slot_marker
+  // words of the pass, in update order
+  output logic                              pass_valid,
+  output logic [2:0]                        pass_number,
+  output logic [17:0]                       pass_words,
+  output logic [18*2-1:0]                   pass_slice,
+  output logic [18*5-1:0]                   pass_rank,
+  output logic [18*BANK_BITS-1:0]           pass_bank,
+  output logic [18*ROW_BITS-1:0]            pass_row,
+  output logic [18*WORD_LLRS-1:0]           pass_mask,
+  output logic [17:0]                       pass_plain,
+  output logic                              pass_marker,
+  output logic [SLICES*5-1:0]               pass_marker_rank
 );
 
   localparam int ROWS = 8;
-  localparam int UNITS = 12;
-  localparam int CANDIDATES = UNITS + ROWS;
+  localparam int WORDS = 18;
   localparam int RING_BITS = GROUP_BITS + 6;
   localparam int WORD_ADDRESS_BITS = GROUP_BITS + 3;
 
-  function automatic int units_per_row(input logic [3:0] qm);
+  // row r owns words r T to r T + T - 1, the last of them holding only the row's trailing lanes
+  function automatic int words_per_row(input logic [3:0] qm);
     unique case (qm)
-      4'd1: return 8;
-      4'd2: return 4;
-      4'd4: return 2;
-      4'd6: return 2;
-      default: return 1;
+      4'd1: return 9;
+      4'd2: return 5;
+      4'd4: return 3;
+      4'd6: return 3;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic int word_row_of(input int index, input logic [3:0] qm);
+    unique case (qm)
+      4'd1: return index / 9;
+      4'd2: return index / 5;
+      4'd4: return index / 3;
+      4'd6: return index / 3;
+      default: return index / 2;
+    endcase
+  endfunction
+
+  function automatic int word_anchor_of(input int index, input logic [3:0] qm);
+    unique case (qm)
+      4'd1: return index % 9;
+      4'd2: return index % 5;
+      4'd4: return index % 3;
+      4'd6: return index % 3;
+      default: return index % 2;
     endcase
   endfunction
 
@@ -69,59 +95,14 @@ module hcb_address
     endcase
   endfunction
 
-  // row and anchor of each candidate: units first, then one trailing word per row
-  function automatic int candidate_row(input int candidate, input logic [3:0] qm);
-    if (candidate >= UNITS) begin
-      return candidate - UNITS;
-    end
-    unique case (qm)
-      4'd1: return 0;
-      4'd2: return candidate / 4;
-      4'd4: return candidate / 2;
-      4'd6: return candidate / 2;
-      default: return (candidate < ROWS) ? candidate : ROWS - 1;
-    endcase
-  endfunction
-
-  function automatic int candidate_anchor(input int candidate, input logic [3:0] qm);
-    if (candidate >= UNITS) begin
-      return units_per_row(qm);
-    end
-    unique case (qm)
-      4'd1: return candidate;
-      4'd2: return candidate % 4;
-      4'd4: return candidate % 2;
-      4'd6: return candidate % 2;
-      default: return 0;
-    endcase
-  endfunction
-
-  function automatic logic candidate_present(input int candidate, input logic [3:0] qm);
-    if (candidate >= UNITS) begin
-      return (candidate - UNITS) < row_count_of(qm);
-    end
-    unique case (qm)
-      4'd6: return 1'b1;
-      default: return candidate < ROWS;
-    endcase
-  endfunction
-
-  // port of each candidate, chosen so that words w and w + 4 of one group never share a port
-  function automatic int port_of(input int candidate);
-    return (candidate + candidate / 4) % 4;
-  endfunction
-
-  // stage 2: passes over the segments of each row
-  logic [2:0] pass_row;
-  logic [1:0] pass_segment;
+  // segment of each row in this pass
+  logic [2:0] resume_row;
+  logic [1:0] resume_segment;
   logic       hold2;
-  logic       overflow;
   logic       load2;
-  logic       load3;
 
   logic [1:0]                   row_segment [ROWS];
   logic                         row_active [ROWS];
-  logic                         row_more [ROWS];
   logic                         more_passes;
   logic [2:0]                   stop_row;
   logic [6:0]                   seg_start [ROWS];
@@ -139,37 +120,45 @@ module hcb_address
   logic                         held_valid [ROWS];
   logic [WORD_LLRS-1:0]         held_mask [ROWS];
 
+  // a row with a later segment ends the pass; rows behind it wait for the next one
+  logic [ROWS-1:0] row_present;
+  logic [ROWS-1:0] row_more;
+
   always_comb begin
-    logic stopped;
-    stopped = 1'b0;
-    more_passes = 1'b0;
-    stop_row = 3'd0;
     for (int row = 0; row < ROWS; row++) begin
-      logic [1:0] segments;
-      segments = (row < row_count_of(beat_qm)) ? beat_row_segments[row*2 +: 2] : 2'd1;
-      row_segment[row] = (3'(row) == pass_row) ? pass_segment : 2'd0;
-      row_active[row] = beat_valid & (3'(row) >= pass_row) & !stopped & (row < row_count_of(beat_qm));
-      row_more[row] = row_active[row] & (row_segment[row] + 2'd1 < segments);
-      if (row_more[row] & !stopped) begin
-        stopped = 1'b1;
-        more_passes = 1'b1;
+      row_present[row] = (row < row_count_of(beat_qm)) & (3'(row) >= resume_row);
+      row_segment[row] = (3'(row) == resume_row) ? resume_segment : 2'd0;
+      row_more[row] = row_present[row] & (row_segment[row] + 2'd1 < beat_row_segments[row*2 +: 2]);
+    end
+    more_passes = beat_valid & (row_more != '0);
+    stop_row = 3'd0;
+    for (int row = ROWS - 1; row >= 0; row--) begin
+      if (row_more[row]) begin
         stop_row = 3'(row);
+      end
+    end
+    for (int row = 0; row < ROWS; row++) begin
+      row_active[row] = beat_valid & row_present[row];
+      for (int lower = 0; lower < row; lower++) begin
+        if (row_more[lower]) begin
+          row_active[row] = 1'b0;
+        end
       end
     end
   end
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      logic [1:0]           segments;
-      logic [6:0]           count;
-      logic [6:0]           break1;
-      logic [6:0]           break2;
-      logic [6:0]           finish;
-      logic [RING_BITS-1:0] position;
-      logic [RING_BITS-1:0] start_position;
+      logic [1:0]            segments;
+      logic [6:0]            count;
+      logic [6:0]            break1;
+      logic [6:0]            break2;
+      logic [6:0]            finish;
+      logic [RING_BITS-1:0]  position;
+      logic [RING_BITS-1:0]  start_position;
       logic [GROUP_BITS-1:0] group;
       logic [GROUP_BITS-1:0] group_next;
-      logic [6:0]           last_index;
+      logic [6:0]            last_index;
       segments = beat_row_segments[row*2 +: 2];
       count = beat_row_count[row*7 +: 7];
       break1 = beat_row_break[row*14 +: 7];
@@ -192,6 +181,8 @@ module hcb_address
         end
       endcase
       seg_length[row] = finish - seg_start[row];
+
+      // virtual position of the row's first llr, so that llr i sits at lane (i + rotate) mod 8
       start_position = position - RING_BITS'(seg_start[row]);
       seg_rotate[row] = start_position[2:0];
       seg_word[row] = start_position[RING_BITS-1:3];
@@ -205,70 +196,100 @@ module hcb_address
       group_row_high[row] = group_row(group_next);
       last_index = seg_start[row] + seg_length[row] - 7'd1 + 7'(seg_rotate[row]);
       row_last_anchor[row] = last_index[6:3];
+
       row_holds[row] = row_active[row] & (row_segment[row] + 2'd1 == segments) & (seg_length[row] != 7'd0)
-                       & !beat_row_last[row] & !beat_end & !beat_row_stop[row] & (last_index[2:0] != 3'd7);
+                       & !beat_row_last[row] & !beat_end & !beat_row_stop[row] & beat_hold
+                       & (last_index[2:0] != 3'd7);
     end
   end
 
-  // anchored words: one per unit, and one behind the last unit of each row
-  logic                  cand_valid [CANDIDATES];
-  logic [1:0]            cand_slice [CANDIDATES];
-  logic [BANK_BITS-1:0]  cand_bank [CANDIDATES];
-  logic [ROW_BITS-1:0]   cand_row [CANDIDATES];
-  logic [WORD_LLRS-1:0]  cand_mask [CANDIDATES];
-  logic                  cand_plain [CANDIDATES];
-  logic [WORD_LLRS-1:0]  held_mask_next [ROWS];
-  logic [2:0]            unit_rotate_next [UNITS];
-  logic                  unit_merge_next [UNITS];
+  // words of the pass: fields of every row and anchor first, then the layout of the modulation order
+  localparam int ANCHORS = 9;
+
+  function automatic int anchors_of_row(input int row);
+    return (row == 0) ? 9 : (row == 1) ? 5 : (row < 6) ? 3 : 2;
+  endfunction
+
+  logic [WORD_LLRS-1:0] pair_mask [ROWS][ANCHORS];
+  logic                 pair_valid [ROWS][ANCHORS];
+  logic [1:0]           pair_slice [ROWS][ANCHORS];
+  logic [BANK_BITS-1:0] pair_bank [ROWS][ANCHORS];
+  logic [ROW_BITS-1:0]  pair_row [ROWS][ANCHORS];
+  logic [WORD_LLRS-1:0] held_mask_next [ROWS];
+  logic                 merge_next [ROWS];
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
       held_mask_next[row] = '0;
-    end
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      logic [2:0] row;
-      int anchor;
-      logic [9:0] low;
-      logic [9:0] high;
-      logic [3:0] word_low;
-      logic       carry;
-      logic       merge;
-      logic       present;
-      logic [WORD_LLRS-1:0] mask;
-      row = 3'(candidate_row(candidate, beat_qm));
-      anchor = candidate_anchor(candidate, beat_qm);
-      present = candidate_present(candidate, beat_qm);
-      low = 10'(seg_start[row]) + 10'(seg_rotate[row]) - 10'(8 * anchor);
-      high = low + 10'(seg_length[row]);
-      merge = (anchor == 0) & (row_segment[row] == 2'd0) & held_valid[row] & !beat_first;
-      for (int lane = 0; lane < WORD_LLRS; lane++) begin
-        mask[lane] = ($signed(10'(lane)) >= $signed(low)) & ($signed(10'(lane)) < $signed(high));
-        if (merge & (3'(lane) < seg_rotate[row])) begin
-          mask[lane] = mask[lane] | held_mask[row][lane];
+      merge_next[row] = (row_segment[row] == 2'd0) & held_valid[row] & !beat_first & row_active[row];
+      for (int anchor = 0; anchor < ANCHORS; anchor++) begin
+        logic [9:0]           low;
+        logic [9:0]           high;
+        logic [3:0]           word_low;
+        logic                 carry;
+        logic [WORD_LLRS-1:0] mask;
+        pair_mask[row][anchor] = '0;
+        pair_valid[row][anchor] = 1'b0;
+        pair_slice[row][anchor] = '0;
+        pair_bank[row][anchor] = '0;
+        pair_row[row][anchor] = '0;
+        if (anchor < anchors_of_row(row)) begin
+          low = 10'(seg_start[row]) + 10'(seg_rotate[row]) - 10'(8 * anchor);
+          high = low + 10'(seg_length[row]);
+          for (int lane = 0; lane < WORD_LLRS; lane++) begin
+            mask[lane] = ($signed(10'(lane)) >= $signed(low)) & ($signed(10'(lane)) < $signed(high));
+            if ((anchor == 0) & merge_next[row] & (3'(lane) < seg_rotate[row])) begin
+              mask[lane] = mask[lane] | held_mask[row][lane];
+            end
+          end
+          if (!row_active[row]) begin
+            mask = '0;
+          end
+          word_low = {1'b0, seg_word[row][2:0]} + 4'(anchor);
+          carry = word_low[3];
+          pair_mask[row][anchor] = mask;
+          pair_valid[row][anchor] = (mask != '0) & !(row_holds[row] & (4'(anchor) == row_last_anchor[row]));
+          pair_slice[row][anchor] = word_low[1:0] ^ (carry ? group_hash_high[row] : group_hash_low[row]);
+          pair_bank[row][anchor] = {carry ? group_pair_high[row] : group_pair_low[row], word_low[2]};
+          pair_row[row][anchor] = carry ? group_row_high[row] : group_row_low[row];
+          if (row_holds[row] & (4'(anchor) == row_last_anchor[row])) begin
+            held_mask_next[row] = mask;
+          end
         end
-      end
-      if (!present | !row_active[row]) begin
-        mask = '0;
-      end
-      word_low = {1'b0, seg_word[row][2:0]} + 4'(anchor);
-      carry = word_low[3];
-      cand_slice[candidate] = word_low[1:0] ^ (carry ? group_hash_high[row] : group_hash_low[row]);
-      cand_bank[candidate] = {carry ? group_pair_high[row] : group_pair_low[row], word_low[2]};
-      cand_row[candidate] = carry ? group_row_high[row] : group_row_low[row];
-      cand_mask[candidate] = mask;
-      cand_plain[candidate] = beat_plain & (mask == '1);
-      cand_valid[candidate] = (mask != '0) & !(row_holds[row] & (4'(anchor) == row_last_anchor[row]));
-      if (row_holds[row] & (4'(anchor) == row_last_anchor[row])) begin
-        held_mask_next[row] = mask;
-      end
-      if (candidate < UNITS) begin
-        unit_rotate_next[candidate] = seg_rotate[row];
-        unit_merge_next[candidate] = merge & present & row_active[row];
       end
     end
   end
 
-  // held word state of each row
+  logic                 word_valid_next [WORDS];
+  logic [1:0]           word_slice_next [WORDS];
+  logic [BANK_BITS-1:0] word_bank_next [WORDS];
+  logic [ROW_BITS-1:0]  word_row_next [WORDS];
+  logic [WORD_LLRS-1:0] word_mask_next [WORDS];
+  logic                 word_plain_next [WORDS];
+
+  always_comb begin
+    for (int index = 0; index < WORDS; index++) begin
+      int row;
+      int anchor;
+      row = word_row_of(index, beat_qm);
+      anchor = word_anchor_of(index, beat_qm);
+      word_valid_next[index] = 1'b0;
+      word_slice_next[index] = '0;
+      word_bank_next[index] = '0;
+      word_row_next[index] = '0;
+      word_mask_next[index] = '0;
+      if (row < row_count_of(beat_qm)) begin
+        word_valid_next[index] = pair_valid[row][anchor];
+        word_slice_next[index] = pair_slice[row][anchor];
+        word_bank_next[index] = pair_bank[row][anchor];
+        word_row_next[index] = pair_row[row][anchor];
+        word_mask_next[index] = pair_mask[row][anchor];
+      end
+      word_plain_next[index] = beat_plain & (word_mask_next[index] == '1);
+    end
+  end
+
+  // open word of each row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int row = 0; row < ROWS; row++) begin
@@ -296,279 +317,139 @@ module hcb_address
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pass_row <= 3'd0;
-      pass_segment <= 2'd0;
+      resume_row <= 3'd0;
+      resume_segment <= 2'd0;
     end else if (load2) begin
       if (more_passes) begin
-        pass_row <= stop_row;
-        pass_segment <= row_segment[stop_row] + 2'd1;
+        resume_row <= stop_row;
+        resume_segment <= row_segment[stop_row] + 2'd1;
       end else begin
-        pass_row <= 3'd0;
-        pass_segment <= 2'd0;
+        resume_row <= 3'd0;
+        resume_segment <= 2'd0;
       end
     end
   end
 
   // stage 2 register
-  logic                  r2_valid;
-  logic                  r2_marker;
-  logic [3:0]            r2_qm;
-  logic                  r2_valid_cand [CANDIDATES];
-  logic [1:0]            r2_slice [CANDIDATES];
-  logic [BANK_BITS-1:0]  r2_bank [CANDIDATES];
-  logic [ROW_BITS-1:0]   r2_row [CANDIDATES];
-  logic [WORD_LLRS-1:0]  r2_mask [CANDIDATES];
-  logic                  r2_plain [CANDIDATES];
-  logic [2:0]            r2_rotate [UNITS];
-  logic                  r2_merge [UNITS];
-  logic [7:0]            r2_capture;
-  logic [7:0]            r2_capture_unit;
-
-  // a pass that did not fit is sorted again from this copy, so that the hold is a register
-  logic                  replay;
-  logic                  shadow_marker;
-  logic [3:0]            shadow_qm;
-  logic                  shadow_valid_cand [CANDIDATES];
-  logic [1:0]            shadow_slice [CANDIDATES];
-  logic [BANK_BITS-1:0]  shadow_bank [CANDIDATES];
-  logic [ROW_BITS-1:0]   shadow_row [CANDIDATES];
-  logic [WORD_LLRS-1:0]  shadow_mask [CANDIDATES];
-  logic                  shadow_plain [CANDIDATES];
-  logic [2:0]            shadow_rotate [UNITS];
-  logic                  shadow_merge [UNITS];
-  logic [7:0]            shadow_capture;
-  logic [7:0]            shadow_capture_unit;
-
-  logic                  sort_valid;
-  logic                  sort_marker;
-  logic [3:0]            sort_qm;
-  logic                  sort_valid_cand [CANDIDATES];
-  logic [1:0]            sort_slice [CANDIDATES];
-  logic [BANK_BITS-1:0]  sort_bank [CANDIDATES];
-  logic [ROW_BITS-1:0]   sort_row [CANDIDATES];
-  logic [WORD_LLRS-1:0]  sort_mask [CANDIDATES];
-  logic                  sort_plain [CANDIDATES];
-  logic [2:0]            sort_rotate [UNITS];
-  logic                  sort_merge [UNITS];
-  logic [7:0]            sort_capture;
-  logic [7:0]            sort_capture_unit;
-
-  assign sort_valid = replay | r2_valid;
-  assign sort_marker = replay ? shadow_marker : r2_marker;
-  assign sort_qm = replay ? shadow_qm : r2_qm;
-  assign sort_valid_cand = replay ? shadow_valid_cand : r2_valid_cand;
-  assign sort_slice = replay ? shadow_slice : r2_slice;
-  assign sort_bank = replay ? shadow_bank : r2_bank;
-  assign sort_row = replay ? shadow_row : r2_row;
-  assign sort_mask = replay ? shadow_mask : r2_mask;
-  assign sort_plain = replay ? shadow_plain : r2_plain;
-  assign sort_rotate = replay ? shadow_rotate : r2_rotate;
-  assign sort_merge = replay ? shadow_merge : r2_merge;
-  assign sort_capture = replay ? shadow_capture : r2_capture;
-  assign sort_capture_unit = replay ? shadow_capture_unit : r2_capture_unit;
-
-  always_ff @(posedge clk) begin
-    if (load3) begin
-      shadow_marker <= sort_marker;
-      shadow_qm <= sort_qm;
-      shadow_valid_cand <= sort_valid_cand;
-      shadow_slice <= sort_slice;
-      shadow_bank <= sort_bank;
-      shadow_row <= sort_row;
-      shadow_mask <= sort_mask;
-      shadow_plain <= sort_plain;
-      shadow_rotate <= sort_rotate;
-      shadow_merge <= sort_merge;
-      shadow_capture <= sort_capture;
-      shadow_capture_unit <= sort_capture_unit;
-    end
-  end
+  logic                 a_valid;
+  logic                 a_marker;
+  logic [3:0]           a_qm;
+  logic                 a_word_valid [WORDS];
+  logic [1:0]           a_slice [WORDS];
+  logic [BANK_BITS-1:0] a_bank [WORDS];
+  logic [ROW_BITS-1:0]  a_row [WORDS];
+  logic [WORD_LLRS-1:0] a_mask [WORDS];
+  logic                 a_plain [WORDS];
+  logic [2:0]           a_rotate [ROWS];
+  logic [7:0]           a_merge;
+  logic [7:0]           a_capture;
+  logic [7:0]           a_capture_trailing;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r2_valid <= 1'b0;
+      a_valid <= 1'b0;
     end else if (!hold2) begin
-      r2_valid <= beat_valid;
+      a_valid <= beat_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load2) begin
-      r2_marker <= beat_end & !more_passes;
-      r2_qm <= beat_qm;
-      r2_valid_cand <= cand_valid;
-      r2_slice <= cand_slice;
-      r2_bank <= cand_bank;
-      r2_row <= cand_row;
-      r2_mask <= cand_mask;
-      r2_plain <= cand_plain;
-      r2_rotate <= unit_rotate_next;
-      r2_merge <= unit_merge_next;
+      a_marker <= beat_end & !more_passes;
+      a_qm <= beat_qm;
+      a_word_valid <= word_valid_next;
+      a_slice <= word_slice_next;
+      a_bank <= word_bank_next;
+      a_row <= word_row_next;
+      a_mask <= word_mask_next;
+      a_plain <= word_plain_next;
+      a_rotate <= seg_rotate;
       for (int row = 0; row < ROWS; row++) begin
-        r2_capture[row] <= row_holds[row];
-        r2_capture_unit[row] <= 32'(row_last_anchor[row]) == units_per_row(beat_qm) - 1;
+        a_merge[row] <= merge_next[row];
+        a_capture[row] <= row_holds[row];
+        a_capture_trailing[row] <= 32'(row_last_anchor[row]) == words_per_row(beat_qm) - 1;
       end
     end
   end
 
-  // stage 3: place each word in row 0 or 1 of its slice at its port
-  logic [CANDIDATES-1:0] done;
-  logic [CANDIDATES-1:0] live;
-  logic [CANDIDATES-1:0] place0;
-  logic [CANDIDATES-1:0] place1;
-
-  function automatic logic earlier(input int first, input int second, input logic [3:0] qm);
-    int first_row;
-    int second_row;
-    int first_anchor;
-    int second_anchor;
-    first_row = candidate_row(first, qm);
-    first_anchor = candidate_anchor(first, qm);
-    second_row = candidate_row(second, qm);
-    second_anchor = candidate_anchor(second, qm);
-    return (first_row < second_row) | ((first_row == second_row) & (first_anchor < second_anchor));
-  endfunction
-
-  logic [CANDIDATES-1:0] eligible;
-  logic [2:0]            rank [CANDIDATES];
+  // rank of each word among the words of its slice, and the marker behind them
+  logic [4:0] rank_next [WORDS];
+  logic [4:0] slice_total [SLICES];
+  logic [2:0] last_pass;
 
   always_comb begin
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      live[candidate] = sort_valid & sort_valid_cand[candidate] & !done[candidate];
-    end
-
-    // row 0: the first four words of a slice whose bank is not used by an earlier word
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      logic bank_taken;
-      bank_taken = 1'b0;
-      for (int other = 0; other < CANDIDATES; other++) begin
-        if (other != candidate && earlier(other, candidate, sort_qm) && live[other]
-            && sort_slice[other] == sort_slice[candidate] && sort_bank[other] == sort_bank[candidate]) begin
-          bank_taken = 1'b1;
-        end
+    for (int index = 0; index < WORDS; index++) begin
+      logic [4:0] count;
+      count = '0;
+      for (int other = 0; other < index; other++) begin
+        count = count + 5'(a_word_valid[other] & (a_slice[other] == a_slice[index]));
       end
-      eligible[candidate] = live[candidate] & !bank_taken;
+      rank_next[index] = count;
     end
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      logic [2:0] count;
-      count = 3'd0;
-      for (int other = 0; other < CANDIDATES; other++) begin
-        if (other != candidate && earlier(other, candidate, sort_qm) && eligible[other]
-            && sort_slice[other] == sort_slice[candidate] && count != 3'd4) begin
-          count = count + 3'd1;
-        end
-      end
-      rank[candidate] = count;
-      place0[candidate] = eligible[candidate] & (count != 3'd4);
-    end
-
-    // row 1: the rest, each at its own port
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      logic port_taken;
-      logic bank_taken;
-      port_taken = 1'b0;
-      bank_taken = 1'b0;
-      for (int other = 0; other < CANDIDATES; other++) begin
-        if (other != candidate && earlier(other, candidate, sort_qm) && live[other] && !place0[other]
-            && sort_slice[other] == sort_slice[candidate]) begin
-          if (port_of(other) == port_of(candidate)) begin
-            port_taken = 1'b1;
-          end
-          if (sort_bank[other] == sort_bank[candidate]) begin
-            bank_taken = 1'b1;
-          end
-        end
-      end
-      place1[candidate] = live[candidate] & !place0[candidate] & !port_taken & !bank_taken;
-    end
-  end
-
-  assign overflow = |(live & ~place0 & ~place1);
-  assign hold2 = queue_full | replay;
-  assign load3 = !queue_full;
-  assign rows_load = load3 & !replay & r2_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done <= '0;
-      replay <= 1'b0;
-    end else if (load3) begin
-      replay <= sort_valid & overflow;
-      done <= (sort_valid & overflow) ? done | place0 | place1 : '0;
-    end
-  end
-
-  // slot contents: row 0 slots choose among all candidates, row 1 slots among the five of their port
-  logic [SLICES*4*25-1:0]          select_next;
-  logic [SLICES*8-1:0]             valid_next;
-  logic [SLICES*8*BANK_BITS-1:0]   bank_next;
-  logic [SLICES*8*ROW_BITS-1:0]    row_next;
-  logic [SLICES*8*WORD_LLRS-1:0]   mask_next;
-  logic [SLICES*8-1:0]             plain_next;
-
-  always_comb begin
-    select_next = '0;
-    valid_next = '0;
-    bank_next = '0;
-    row_next = '0;
-    mask_next = '0;
-    plain_next = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      for (int level = 0; level < 2; level++) begin
-        for (int port = 0; port < WRITE_PORTS; port++) begin
-          int slot;
-          int choice;
-          slot = slice * 8 + level * 4 + port;
-          choice = 0;
-          for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-            logic hit;
-            hit = 1'b0;
-            if (level == 0) begin
-              hit = place0[candidate] & (sort_slice[candidate] == 2'(slice)) & (rank[candidate] == 3'(port));
-              select_next[(slice*4 + port)*20 + candidate] = hit;
-            end else if (port_of(candidate) == port) begin
-              hit = place1[candidate] & (sort_slice[candidate] == 2'(slice));
-              select_next[SLICES*4*20 + (slice*4 + port)*5 + choice] = hit;
-              choice++;
-            end
-            if (hit) begin
-              valid_next[slot] = 1'b1;
-              bank_next[slot*BANK_BITS +: BANK_BITS] = bank_next[slot*BANK_BITS +: BANK_BITS] | sort_bank[candidate];
-              row_next[slot*ROW_BITS +: ROW_BITS] = row_next[slot*ROW_BITS +: ROW_BITS] | sort_row[candidate];
-              mask_next[slot*WORD_LLRS +: WORD_LLRS] = mask_next[slot*WORD_LLRS +: WORD_LLRS] | sort_mask[candidate];
-              plain_next[slot] = plain_next[slot] | sort_plain[candidate];
-            end
-          end
-        end
+      logic [4:0] count;
+      count = '0;
+      for (int index = 0; index < WORDS; index++) begin
+        count = count + 5'(a_word_valid[index] & (a_slice[index] == 2'(slice)));
+      end
+      slice_total[slice] = count;
+    end
+    last_pass = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [4:0] entries;
+      entries = slice_total[slice] + 5'(a_marker);
+      if ((entries != '0) && (3'((entries - 5'd1) >> 2) > last_pass)) begin
+        last_pass = 3'((entries - 5'd1) >> 2);
       end
     end
   end
 
-  // stage 3 register
+  // stage 3 register, kept for as many passes as the busiest slice needs
+  logic [2:0] b_last_pass;
+  logic       b_more;
+  logic       advance;
+
+  assign b_more = pass_valid & (pass_number != b_last_pass);
+  assign hold2 = queue_hold | b_more;
+  assign advance = !hold2;
+  assign rows_load = advance & a_valid;
+  assign pass_advance = advance;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid <= '0;
-      slot_marker <= 1'b0;
+      pass_valid <= 1'b0;
+      pass_number <= '0;
       row_capture <= '0;
-    end else if (load3) begin
-      slot_valid <= sort_valid ? valid_next : '0;
-      slot_marker <= sort_valid & sort_marker & !overflow;
-      row_capture <= (sort_valid & !overflow) ? sort_capture : '0;
+    end else if (advance) begin
+      pass_valid <= a_valid;
+      pass_number <= '0;
+      row_capture <= a_valid ? a_capture : '0;
+    end else if (!queue_hold) begin
+      pass_number <= pass_number + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load3 & sort_valid) begin
-      align_qm <= sort_qm;
-      slot_select <= select_next;
-      slot_bank <= bank_next;
-      slot_row <= row_next;
-      slot_mask <= mask_next;
-      slot_plain <= plain_next;
-      row_capture_unit <= sort_capture_unit;
-      for (int unit = 0; unit < UNITS; unit++) begin
-        unit_rotate[unit*3 +: 3] <= sort_rotate[unit];
-        unit_merge[unit] <= sort_merge[unit];
+    if (advance & a_valid) begin
+      b_last_pass <= last_pass;
+      align_qm <= a_qm;
+      pass_marker <= a_marker;
+      row_merge <= a_merge;
+      row_capture_trailing <= a_capture_trailing;
+      for (int row = 0; row < ROWS; row++) begin
+        row_rotate[row*3 +: 3] <= a_rotate[row];
+      end
+      for (int index = 0; index < WORDS; index++) begin
+        pass_words[index] <= a_word_valid[index];
+        pass_slice[index*2 +: 2] <= a_slice[index];
+        pass_rank[index*5 +: 5] <= rank_next[index];
+        pass_bank[index*BANK_BITS +: BANK_BITS] <= a_bank[index];
+        pass_row[index*ROW_BITS +: ROW_BITS] <= a_row[index];
+        pass_mask[index*WORD_LLRS +: WORD_LLRS] <= a_mask[index];
+        pass_plain[index] <= a_plain[index];
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        pass_marker_rank[slice*5 +: 5] <= slice_total[slice];
       end
     end
   end

@@ -1,157 +1,111 @@
 module hcb_align
   import hcb_pkg::*;
 (
-  input  logic                                   clk,
-  input  logic                                   queue_full,
+  input  logic                          clk,
 
   // row streams from the deinterleaver
-  input  logic [12*WORD_BITS-1:0]                row_data,
+  input  logic [18*WORD_BITS-1:0]       row_data,
 
   // word forming from the address stage
-  input  logic [3:0]                             align_qm,
-  input  logic [12*3-1:0]                        unit_rotate,
-  input  logic [11:0]                            unit_merge,
-  input  logic [7:0]                             row_capture,
-  input  logic [7:0]                             row_capture_unit,
-  input  logic [SLICES*4*25-1:0]                 slot_select,
+  input  logic [3:0]                    align_qm,
+  input  logic [8*3-1:0]                row_rotate,
+  input  logic [7:0]                    row_merge,
+  input  logic [7:0]                    row_capture,
+  input  logic [7:0]                    row_capture_trailing,
+  input  logic                          pass_advance,
 
-  // word data per slice, two rows of four ports
-  output logic [SLICES*8*WORD_BITS-1:0]          slot_data
+  // words of the pass
+  output logic [18*WORD_BITS-1:0]       pass_data
 );
 
   localparam int ROWS = 8;
-  localparam int UNITS = 12;
-  localparam int CANDIDATES = UNITS + ROWS;
+  localparam int UNITS = 18;
 
-  function automatic int units_per_row(input logic [3:0] qm);
-    unique case (qm)
-      4'd1: return 8;
-      4'd2: return 4;
-      4'd4: return 2;
-      4'd6: return 2;
-      default: return 1;
-    endcase
-  endfunction
-
+  // row of each unit and whether the unit starts its row
   function automatic int unit_row(input int unit, input logic [3:0] qm);
     unique case (qm)
-      4'd1: return 0;
-      4'd2: return unit / 4;
-      4'd4: return unit / 2;
-      4'd6: return unit / 2;
-      default: return (unit < ROWS) ? unit : ROWS - 1;
+      4'd1: return unit / 9;
+      4'd2: return unit / 5;
+      4'd4: return unit / 3;
+      4'd6: return unit / 3;
+      default: return unit / 2;
     endcase
   endfunction
 
-  function automatic logic unit_leads(input int unit, input logic [3:0] qm);
+  function automatic logic unit_first(input int unit, input logic [3:0] qm);
     unique case (qm)
-      4'd1: return unit == 0;
-      4'd2: return unit % 4 == 0;
-      4'd4: return unit % 2 == 0;
-      4'd6: return unit % 2 == 0;
-      default: return 1'b1;
+      4'd1: return unit % 9 == 0;
+      4'd2: return unit % 5 == 0;
+      4'd4: return unit % 3 == 0;
+      4'd6: return unit % 3 == 0;
+      default: return unit % 2 == 0;
     endcase
   endfunction
 
-  function automatic logic [3:0] row_last_unit(input int row, input logic [3:0] qm);
+  // last unit of each row
+  function automatic int row_end(input int row, input logic [3:0] qm);
     unique case (qm)
-      4'd1: return 4'd7;
-      4'd2: return (row < 2) ? 4'(4 * row + 3) : 4'd7;
-      4'd4: return (row < 4) ? 4'(2 * row + 1) : 4'd7;
-      4'd6: return (row < 6) ? 4'(2 * row + 1) : 4'd11;
-      default: return 4'(row);
+      4'd1: return 9 * row + 8;
+      4'd2: return 5 * row + 4;
+      4'd4: return 3 * row + 2;
+      4'd6: return 3 * row + 2;
+      default: return 2 * row + 1;
     endcase
   endfunction
 
-  function automatic int port_of(input int candidate);
-    return (candidate + candidate / 4) % 4;
-  endfunction
-
+  // open words carried to the next beat; lane 7 is never open
   logic [WORD_BITS-1:0] held [ROWS];
 
   // rotate each unit so that slot j lands on lane (j + rotate) mod 8
   logic [WORD_BITS-1:0] rotated [UNITS];
+  logic [2:0]           unit_rotate [UNITS];
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      logic [2:0] rotate;
-      rotate = unit_rotate[unit*3 +: 3];
+      unit_rotate[unit] = 3'd0;
+      for (int row = 0; row < ROWS; row++) begin
+        if (unit_row(unit, align_qm) == row) begin
+          unit_rotate[unit] = row_rotate[row*3 +: 3];
+        end
+      end
       for (int lane = 0; lane < WORD_LLRS; lane++) begin
         logic [2:0] source;
-        source = 3'(lane) - rotate;
+        source = 3'(lane) - unit_rotate[unit];
         rotated[unit][lane*LLR_BITS +: LLR_BITS] = row_data[(unit*WORD_LLRS + int'(source))*LLR_BITS +: LLR_BITS];
       end
     end
   end
 
-  // candidate words: upper lanes from the unit, lower lanes from the unit before or the held word
-  logic [WORD_BITS-1:0] words [CANDIDATES];
-
+  // upper lanes from the own unit, lower lanes from the unit before or the open word of the row
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      logic [2:0] rotate;
-      rotate = unit_rotate[unit*3 +: 3];
       for (int lane = 0; lane < WORD_LLRS; lane++) begin
         logic [LLR_BITS-1:0] lower;
-        if (unit_merge[unit]) begin
-          lower = held[unit_row(unit, align_qm)][lane*LLR_BITS +: LLR_BITS];
-        end else if (unit > 0 && !unit_leads(unit, align_qm)) begin
-          lower = rotated[(unit > 0) ? unit - 1 : 0][lane*LLR_BITS +: LLR_BITS];
-        end else begin
-          lower = '0;
-        end
-        words[unit][lane*LLR_BITS +: LLR_BITS] = (3'(lane) >= rotate) ? rotated[unit][lane*LLR_BITS +: LLR_BITS] : lower;
-      end
-    end
-    for (int row = 0; row < ROWS; row++) begin
-      logic [WORD_BITS-1:0] last_rotated;
-      logic [2:0]           rotate;
-      last_rotated = '0;
-      rotate = 3'd0;
-      for (int unit = 0; unit < UNITS; unit++) begin
-        if (4'(unit) == row_last_unit(row, align_qm)) begin
-          last_rotated = rotated[unit];
-          rotate = unit_rotate[unit*3 +: 3];
-        end
-      end
-      for (int lane = 0; lane < WORD_LLRS; lane++) begin
-        words[UNITS + row][lane*LLR_BITS +: LLR_BITS] = (3'(lane) < rotate) ? last_rotated[lane*LLR_BITS +: LLR_BITS] : '0;
-      end
-    end
-  end
-
-  // slot data: row 0 slots choose among all candidates, row 1 slots among the five of their port
-  always_comb begin
-    slot_data = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      for (int port = 0; port < WRITE_PORTS; port++) begin
-        int choice;
-        choice = 0;
-        for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-          if (slot_select[(slice*4 + port)*20 + candidate]) begin
-            slot_data[(slice*8 + port)*WORD_BITS +: WORD_BITS] = slot_data[(slice*8 + port)*WORD_BITS +: WORD_BITS]
-                                                                 | words[candidate];
-          end
-          if (port_of(candidate) == port) begin
-            if (slot_select[SLICES*4*20 + (slice*4 + port)*5 + choice]) begin
-              slot_data[(slice*8 + 4 + port)*WORD_BITS +: WORD_BITS] = slot_data[(slice*8 + 4 + port)*WORD_BITS +: WORD_BITS]
-                                                                       | words[candidate];
+        lower = '0;
+        if (unit_first(unit, align_qm)) begin
+          for (int row = 0; row < ROWS; row++) begin
+            if (unit_row(unit, align_qm) == row && row_merge[row]) begin
+              lower = held[row][lane*LLR_BITS +: LLR_BITS];
             end
-            choice++;
           end
+        end else begin
+          lower = rotated[(unit > 0) ? unit - 1 : 0][lane*LLR_BITS +: LLR_BITS];
         end
+        pass_data[(unit*WORD_LLRS + lane)*LLR_BITS +: LLR_BITS] = (3'(lane) >= unit_rotate[unit])
+                                                                  ? rotated[unit][lane*LLR_BITS +: LLR_BITS]
+                                                                  : lower;
       end
     end
   end
 
-  // partial word of each row, carried to the next beat
+  // the open word leaves with the last word of its row or with the row's trailing word
   always_ff @(posedge clk) begin
     for (int row = 0; row < ROWS; row++) begin
-      if (row_capture[row] & !queue_full) begin
-        held[row] <= words[UNITS + row];
-        for (int unit = 0; unit < UNITS; unit++) begin
-          if (row_capture_unit[row] && 4'(unit) == row_last_unit(row, align_qm)) begin
-            held[row] <= words[unit];
+      if (row_capture[row] & pass_advance) begin
+        for (int unit = 1; unit < UNITS; unit++) begin
+          if (unit == row_end(row, align_qm)) begin
+            held[row] <= row_capture_trailing[row] ? pass_data[unit*WORD_BITS +: WORD_BITS]
+                                                   : pass_data[(unit - 1)*WORD_BITS +: WORD_BITS];
           end
         end
       end

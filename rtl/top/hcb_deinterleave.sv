@@ -12,11 +12,11 @@ module hcb_deinterleave
   input  logic [3:0]                   beat_qm,
   input  logic [2:0]                   beat_phase,
 
-  // row streams, twelve units of eight slots
-  output logic [12*WORD_BITS-1:0]      row_data
+  // row streams, eighteen units of eight slots
+  output logic [18*WORD_BITS-1:0]      row_data
 );
 
-  localparam int SLOTS = 12 * WORD_LLRS;
+  localparam int UNITS = 18;
 
   logic [BEAT_BITS-1:0] delay_data;
   logic [3:0]           delay_qm;
@@ -30,50 +30,69 @@ module hcb_deinterleave
     end
   end
 
-  // row r starts at slot 64 r / Qm, or 16 r for Qm = 6, and its llr i is lane r + i Qm
-  logic [SLOTS*LLR_BITS-1:0] split;
+  // unit v belongs to row v / T and holds llrs 8 (v mod T) onwards of that row, T = 64 / Qm / 8 + 1;
+  // the last unit of each row stays empty for the row's trailing word
+  function automatic int source_lane(input int qm, input int phase, input int unit, input int slot);
+    int span;
+    int row;
+    int index;
+    int lane;
+    span = (qm == 1) ? 9 : (qm == 2) ? 5 : (qm == 8) ? 2 : 3;
+    row = unit / span;
+    index = 8 * (unit % span) + slot;
+    if (unit % span == span - 1) begin
+      return -1;
+    end
+    if (qm == 6) begin
+      if (row >= 6) begin
+        return -1;
+      end
+      lane = (row - phase + 6) % 6 + 6 * index;
+    end else begin
+      if (row >= qm) begin
+        return -1;
+      end
+      lane = row + qm * index;
+    end
+    return (lane < 64) ? lane : -1;
+  endfunction
+
+  // units that no modulation order fills
+  function automatic logic unit_used(input int unit);
+    return (unit != 11) && (unit != 17);
+  endfunction
+
+  logic [UNITS*WORD_BITS-1:0] split;
 
   always_comb begin
     split = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      unique case (delay_qm)
-        4'd1: begin
-          if (slot < 64) begin
-            split[slot*LLR_BITS +: LLR_BITS] = delay_data[slot*LLR_BITS +: LLR_BITS];
-          end
-        end
-        4'd2: begin
-          if (slot < 64) begin
-            split[slot*LLR_BITS +: LLR_BITS] = delay_data[(slot / 32 + 2 * (slot % 32))*LLR_BITS +: LLR_BITS];
-          end
-        end
-        4'd4: begin
-          if (slot < 64) begin
-            split[slot*LLR_BITS +: LLR_BITS] = delay_data[(slot / 16 + 4 * (slot % 16))*LLR_BITS +: LLR_BITS];
-          end
-        end
-        4'd8: begin
-          if (slot < 64) begin
-            split[slot*LLR_BITS +: LLR_BITS] = delay_data[(slot / 8 + 8 * (slot % 8))*LLR_BITS +: LLR_BITS];
-          end
-        end
-        4'd6: begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      for (int slot = 0; slot < WORD_LLRS; slot++) begin
+        logic [LLR_BITS-1:0] value;
+        value = '0;
+        for (int qm = 1; qm <= 8; qm++) begin
           for (int phase = 0; phase < 6; phase += 2) begin
-            if (delay_phase == 3'(phase) && slot / 16 < 6 && (slot / 16 - phase + 6) % 6 + 6 * (slot % 16) < 64) begin
-              split[slot*LLR_BITS +: LLR_BITS] = delay_data[((slot / 16 - phase + 6) % 6 + 6 * (slot % 16))*LLR_BITS +: LLR_BITS];
+            if ((qm == 1 || qm == 2 || qm == 4 || qm == 6 || qm == 8) && (qm == 6 || phase == 0)
+                && source_lane(qm, phase, unit, slot) >= 0 && delay_qm == 4'(qm)
+                && (qm != 6 || delay_phase == 3'(phase))) begin
+              value = delay_data[source_lane(qm, phase, unit, slot)*LLR_BITS +: LLR_BITS];
             end
           end
         end
-        default: begin
-          split[slot*LLR_BITS +: LLR_BITS] = '0;
-        end
-      endcase
+        split[(unit*WORD_LLRS + slot)*LLR_BITS +: LLR_BITS] = value;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rows_load) begin
-      row_data <= split;
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
+    if (unit_used(unit)) begin : g_used
+      always_ff @(posedge clk) begin
+        if (rows_load) begin
+          row_data[unit*WORD_BITS +: WORD_BITS] <= split[unit*WORD_BITS +: WORD_BITS];
+        end
+      end
+    end else begin : g_empty
+      assign row_data[unit*WORD_BITS +: WORD_BITS] = '0;
     end
   end
 

@@ -48,6 +48,7 @@ module hcb_ingress
   output logic [8*7-1:0]                  beat_row_count,
   output logic [7:0]                      beat_row_last,
   output logic [7:0]                      beat_row_stop,
+  output logic                            beat_hold,
   output logic [8*2-1:0]                  beat_row_segments,
   output logic [8*2*7-1:0]                beat_row_break,
   output logic [8*2-1:0]                  beat_row_after_filler,
@@ -406,13 +407,13 @@ module hcb_ingress
   logic [RING_BITS-1:0]   ring_filler;
   logic [RING_BITS-1:0]   ring_after_filler;
   logic [RING_BITS-1:0]   ring_after_wrap;
-  logic [3:0]             engine_step;
+  logic [4:0]             engine_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_step <= '0;
     end else begin
-      engine_step <= {engine_step[2:0], header_take};
+      engine_step <= {engine_step[3:0], header_take};
     end
   end
 
@@ -562,6 +563,42 @@ module hcb_ingress
     end
   end
 
+  // open words may be kept across beats
+  // with repeats, a row's open word must not meet an update of a later row in the same beat or of an
+  // earlier row in the next one; rows keep a fixed distance d L mod Nc (one llr less at times for
+  // Qm = 6), so the check runs once per codeblock and keeps no open word if any distance is short
+  logic cb_hold;
+
+  always_ff @(posedge clk) begin
+    if (engine_step[4]) begin
+      logic [6:0] limit;
+      logic       near;
+      unique case (cb_qm)
+        4'd2: limit = 7'd39;
+        4'd4: limit = 7'd23;
+        4'd6: limit = 7'd19;
+        default: limit = 7'd15;
+      endcase
+      near = 1'b0;
+      for (int row = 1; row < ROWS; row++) begin
+        logic [POS_BITS+1:0] raw;
+        logic [POS_BITS+1:0] wrapped;
+        logic [POS_BITS+1:0] unwrapped;
+        raw = (POS_BITS+2)'(row_index[row]) - (POS_BITS+2)'(row_index[0]);
+        wrapped = raw + (POS_BITS+2)'(cb_nc);
+        unwrapped = raw - (POS_BITS+2)'(cb_nc);
+        if ((4'(row) < cb_qm)
+            && ((!raw[POS_BITS+1] && (raw != '0) && (raw <= (POS_BITS+2)'(limit)))
+                || (!wrapped[POS_BITS+1] && (wrapped != '0) && (wrapped <= (POS_BITS+2)'(limit)))
+                || ($signed(raw) < 0 && $signed(raw) >= -(POS_BITS+2)'(9))
+                || ($signed(unwrapped) < 0 && $signed(unwrapped) >= -(POS_BITS+2)'(9)))) begin
+          near = 1'b1;
+        end
+      end
+      cb_hold <= cb_plain | !near;
+    end
+  end
+
   // ring positions, fixed at the grant
   always_ff @(posedge clk) begin
     if (resolve) begin
@@ -689,6 +726,7 @@ module hcb_ingress
       beat_wrap_position <= ring_after_wrap;
       beat_row_last <= token_last;
       beat_row_stop <= seg_stop;
+      beat_hold <= first_pending ? cb_plain : cb_hold;
       for (int row = 0; row < ROWS; row++) begin
         beat_row_count[row*7 +: 7] <= token_count[row];
         beat_row_segments[row*2 +: 2] <= seg_count[row];
