@@ -15,6 +15,7 @@ module hcb_address
   input  logic [8*7-1:0]                    beat_row_count,
   input  logic [7:0]                        beat_row_last,
   input  logic [7:0]                        beat_row_stop,
+  input  logic                              beat_split,
   input  logic                              beat_hold,
   input  logic [8*2-1:0]                    beat_row_segments,
   input  logic [8*2*7-1:0]                  beat_row_break,
@@ -30,7 +31,7 @@ module hcb_address
 
   // word forming in the aligner
   output logic [3:0]                        align_qm,
-  output logic [8*3-1:0]                    row_rotate,
+  output logic [18*3-1:0]                   unit_rotate,
   output logic [7:0]                        row_merge,
   output logic [7:0]                        row_capture,
   output logic [7:0]                        row_capture_trailing,
@@ -104,6 +105,7 @@ module hcb_address
   logic [1:0]                   row_segment [ROWS];
   logic                         row_active [ROWS];
   logic                         more_passes;
+  logic                         pass_more;
   logic [2:0]                   stop_row;
   logic [6:0]                   seg_start [ROWS];
   logic [6:0]                   seg_length [ROWS];
@@ -130,7 +132,7 @@ module hcb_address
       row_segment[row] = (3'(row) == resume_row) ? resume_segment : 2'd0;
       row_more[row] = row_present[row] & (row_segment[row] + 2'd1 < beat_row_segments[row*2 +: 2]);
     end
-    more_passes = beat_valid & (row_more != '0);
+    more_passes = beat_valid & (((resume_row == '0) & (resume_segment == '0)) ? beat_split : pass_more);
     stop_row = 3'd0;
     for (int row = ROWS - 1; row >= 0; row--) begin
       if (row_more[row]) begin
@@ -265,7 +267,6 @@ module hcb_address
   logic [BANK_BITS-1:0] word_bank_next [WORDS];
   logic [ROW_BITS-1:0]  word_row_next [WORDS];
   logic [WORD_LLRS-1:0] word_mask_next [WORDS];
-  logic                 word_plain_next [WORDS];
 
   always_comb begin
     for (int index = 0; index < WORDS; index++) begin
@@ -278,14 +279,17 @@ module hcb_address
       word_bank_next[index] = '0;
       word_row_next[index] = '0;
       word_mask_next[index] = '0;
-      if (row < row_count_of(beat_qm)) begin
-        word_valid_next[index] = pair_valid[row][anchor];
-        word_slice_next[index] = pair_slice[row][anchor];
-        word_bank_next[index] = pair_bank[row][anchor];
-        word_row_next[index] = pair_row[row][anchor];
-        word_mask_next[index] = pair_mask[row][anchor];
+      for (int pair_row_index = 0; pair_row_index < ROWS; pair_row_index++) begin
+        for (int pair_anchor = 0; pair_anchor < ANCHORS; pair_anchor++) begin
+          if ((pair_row_index == row) && (pair_anchor == anchor) && (row < row_count_of(beat_qm))) begin
+            word_valid_next[index] = pair_valid[pair_row_index][pair_anchor];
+            word_slice_next[index] = pair_slice[pair_row_index][pair_anchor];
+            word_bank_next[index] = pair_bank[pair_row_index][pair_anchor];
+            word_row_next[index] = pair_row[pair_row_index][pair_anchor];
+            word_mask_next[index] = pair_mask[pair_row_index][pair_anchor];
+          end
+        end
       end
-      word_plain_next[index] = beat_plain & (word_mask_next[index] == '1);
     end
   end
 
@@ -315,17 +319,36 @@ module hcb_address
   assign pipe_hold = hold2 | (beat_valid & more_passes);
   assign delay_load = load2;
 
+  // whether the pass after the next one is needed, kept as a register for the hold
+  logic pass_more_next;
+
+  // another row with a later segment, or a third segment of the row that ends this pass
+  always_comb begin
+    logic [1:0] stop_segments;
+    stop_segments = 2'd1;
+    for (int row = 0; row < ROWS; row++) begin
+      if (3'(row) == stop_row) begin
+        stop_segments = beat_row_segments[row*2 +: 2];
+      end
+    end
+    pass_more_next = ((row_more & (row_more - ROWS'(1))) != '0)
+                     | ((stop_segments == 2'd3) & (row_segment[stop_row] == 2'd0));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resume_row <= 3'd0;
       resume_segment <= 2'd0;
+      pass_more <= 1'b0;
     end else if (load2) begin
       if (more_passes) begin
         resume_row <= stop_row;
         resume_segment <= row_segment[stop_row] + 2'd1;
+        pass_more <= pass_more_next;
       end else begin
         resume_row <= 3'd0;
         resume_segment <= 2'd0;
+        pass_more <= 1'b0;
       end
     end
   end
@@ -339,7 +362,7 @@ module hcb_address
   logic [BANK_BITS-1:0] a_bank [WORDS];
   logic [ROW_BITS-1:0]  a_row [WORDS];
   logic [WORD_LLRS-1:0] a_mask [WORDS];
-  logic                 a_plain [WORDS];
+  logic                 a_plain;
   logic [2:0]           a_rotate [ROWS];
   logic [7:0]           a_merge;
   logic [7:0]           a_capture;
@@ -362,7 +385,7 @@ module hcb_address
       a_bank <= word_bank_next;
       a_row <= word_row_next;
       a_mask <= word_mask_next;
-      a_plain <= word_plain_next;
+      a_plain <= beat_plain;
       a_rotate <= seg_rotate;
       for (int row = 0; row < ROWS; row++) begin
         a_merge[row] <= merge_next[row];
@@ -409,7 +432,6 @@ module hcb_address
   logic       b_more;
   logic       advance;
 
-  assign b_more = pass_valid & (pass_number != b_last_pass);
   assign hold2 = queue_hold | b_more;
   assign advance = !hold2;
   assign rows_load = advance & a_valid;
@@ -419,13 +441,16 @@ module hcb_address
     if (!rst_n) begin
       pass_valid <= 1'b0;
       pass_number <= '0;
+      b_more <= 1'b0;
       row_capture <= '0;
     end else if (advance) begin
       pass_valid <= a_valid;
       pass_number <= '0;
+      b_more <= a_valid & (last_pass != '0);
       row_capture <= a_valid ? a_capture : '0;
     end else if (!queue_hold) begin
       pass_number <= pass_number + 3'd1;
+      b_more <= pass_number + 3'd1 != b_last_pass;
     end
   end
 
@@ -436,8 +461,13 @@ module hcb_address
       pass_marker <= a_marker;
       row_merge <= a_merge;
       row_capture_trailing <= a_capture_trailing;
-      for (int row = 0; row < ROWS; row++) begin
-        row_rotate[row*3 +: 3] <= a_rotate[row];
+      for (int index = 0; index < WORDS; index++) begin
+        unit_rotate[index*3 +: 3] <= '0;
+        for (int row = 0; row < ROWS; row++) begin
+          if (word_row_of(index, a_qm) == row) begin
+            unit_rotate[index*3 +: 3] <= a_rotate[row];
+          end
+        end
       end
       for (int index = 0; index < WORDS; index++) begin
         pass_words[index] <= a_word_valid[index];
@@ -446,7 +476,7 @@ module hcb_address
         pass_bank[index*BANK_BITS +: BANK_BITS] <= a_bank[index];
         pass_row[index*ROW_BITS +: ROW_BITS] <= a_row[index];
         pass_mask[index*WORD_LLRS +: WORD_LLRS] <= a_mask[index];
-        pass_plain[index] <= a_plain[index];
+        pass_plain[index] <= a_plain & (a_mask[index] == '1);
       end
       for (int slice = 0; slice < SLICES; slice++) begin
         pass_marker_rank[slice*5 +: 5] <= slice_total[slice];

@@ -8,7 +8,7 @@ module hcb_align
 
   // word forming from the address stage
   input  logic [3:0]                    align_qm,
-  input  logic [8*3-1:0]                row_rotate,
+  input  logic [18*3-1:0]               unit_rotate,
   input  logic [7:0]                    row_merge,
   input  logic [7:0]                    row_capture,
   input  logic [7:0]                    row_capture_trailing,
@@ -58,19 +58,12 @@ module hcb_align
 
   // rotate each unit so that slot j lands on lane (j + rotate) mod 8
   logic [WORD_BITS-1:0] rotated [UNITS];
-  logic [2:0]           unit_rotate [UNITS];
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      unit_rotate[unit] = 3'd0;
-      for (int row = 0; row < ROWS; row++) begin
-        if (unit_row(unit, align_qm) == row) begin
-          unit_rotate[unit] = row_rotate[row*3 +: 3];
-        end
-      end
       for (int lane = 0; lane < WORD_LLRS; lane++) begin
         logic [2:0] source;
-        source = 3'(lane) - unit_rotate[unit];
+        source = 3'(lane) - unit_rotate[unit*3 +: 3];
         rotated[unit][lane*LLR_BITS +: LLR_BITS] = row_data[(unit*WORD_LLRS + int'(source))*LLR_BITS +: LLR_BITS];
       end
     end
@@ -91,7 +84,7 @@ module hcb_align
         end else begin
           lower = rotated[(unit > 0) ? unit - 1 : 0][lane*LLR_BITS +: LLR_BITS];
         end
-        pass_data[(unit*WORD_LLRS + lane)*LLR_BITS +: LLR_BITS] = (3'(lane) >= unit_rotate[unit])
+        pass_data[(unit*WORD_LLRS + lane)*LLR_BITS +: LLR_BITS] = (3'(lane) >= unit_rotate[unit*3 +: 3])
                                                                   ? rotated[unit][lane*LLR_BITS +: LLR_BITS]
                                                                   : lower;
       end

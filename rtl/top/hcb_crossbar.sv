@@ -120,44 +120,70 @@ module hcb_crossbar
       end
     end
 
-    // send the oldest entries in order, each against a credit of its bank, no two to one bank
     logic [BANKS_PER_SLICE-1:0] credit_ok;
     logic [LANES-1:0]           send;
     logic                       send_marker;
     logic [2:0]                 sent;
     logic [BANKS_PER_SLICE-1:0] bank_sent;
+    logic [BANKS_PER_SLICE-1:0] used;
+
+    // send the oldest entries in order, each against a credit of its bank and no two to one bank;
+    // every order that head can give is decided in parallel from pairwise bank checks
+    logic                 head_marker [LANES];
+    logic [BANK_BITS-1:0] head_bank [LANES];
+    logic [LANES-1:0] head_ready;
+    logic [LANES-1:0] head_word;
+    logic [LANES-1:0] clash [LANES];
 
     always_comb begin
-      logic                       open;
-      logic [BANKS_PER_SLICE-1:0] used;
       for (int bank = 0; bank < BANKS_PER_SLICE; bank++) begin
         credit_ok[bank] = credit[bank] != '0;
       end
-      open = 1'b1;
-      used = '0;
-      send = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        head_word[lane] = !head_marker[lane];
+        head_ready[lane] = (count[lane] != 2'd0) & (head_marker[lane] ? &credit_ok : credit_ok[head_bank[lane]]);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int other = 0; other < LANES; other++) begin
+          clash[lane][other] = head_word[lane] & head_word[other] & (head_bank[lane] == head_bank[other]);
+        end
+      end
+    end
+
+    logic [LANES-1:0] order_send [LANES];
+
+    always_comb begin
+      for (int start = 0; start < LANES; start++) begin
+        for (int position = 0; position < LANES; position++) begin
+          logic go;
+          go = 1'b1;
+          for (int earlier = 0; earlier <= position; earlier++) begin
+            go = go & head_ready[(start + earlier) % LANES];
+            if (earlier < position) begin
+              go = go & head_word[(start + earlier) % LANES];
+              for (int later = earlier + 1; later <= position; later++) begin
+                go = go & !clash[(start + earlier) % LANES][(start + later) % LANES];
+              end
+            end
+          end
+          order_send[start][(start + position) % LANES] = go;
+        end
+      end
+    end
+
+    assign send = order_send[head];
+
+    always_comb begin
       send_marker = 1'b0;
       sent = '0;
-      for (int position = 0; position < LANES; position++) begin
-        logic [1:0] lane;
-        lane = head + 2'(position);
-        if (open && count[lane] != 2'd0) begin
-          if (entry_marker[lane][0]) begin
-            if (&credit_ok) begin
-              send[lane] = 1'b1;
-              send_marker = 1'b1;
-              sent = sent + 3'd1;
-            end
-            open = 1'b0;
-          end else if (credit_ok[entry_bank[lane][0]] && !used[entry_bank[lane][0]]) begin
-            send[lane] = 1'b1;
-            used[entry_bank[lane][0]] = 1'b1;
-            sent = sent + 3'd1;
-          end else begin
-            open = 1'b0;
-          end
-        end else begin
-          open = 1'b0;
+      used = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        sent = sent + 3'(send[lane]);
+        if (send[lane] & head_marker[lane]) begin
+          send_marker = 1'b1;
+        end
+        if (send[lane] & head_word[lane]) begin
+          used[head_bank[lane]] = 1'b1;
         end
       end
       bank_sent = send_marker ? '1 : used;
@@ -165,6 +191,8 @@ module hcb_crossbar
 
     // lanes, pointers and credits
     logic [LANES-1:0] lane_full;
+    logic [LANES-1:0] lane_read;
+    logic [LANES-1:0] lane_written;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -172,6 +200,8 @@ module hcb_crossbar
         tail <= '0;
         for (int lane = 0; lane < LANES; lane++) begin
           count[lane] <= '0;
+          lane_read[lane] <= 1'b0;
+          lane_written[lane] <= 1'b0;
         end
         for (int bank = 0; bank < BANKS_PER_SLICE; bank++) begin
           credit[bank] <= CREDIT_BITS'(BANK_QUEUE_DEPTH);
@@ -181,6 +211,8 @@ module hcb_crossbar
         tail <= tail + 2'(writes);
         for (int lane = 0; lane < LANES; lane++) begin
           count[lane] <= count[lane] + 2'(lane_write[lane]) - 2'(send[lane]);
+          lane_read[lane] <= lane_read[lane] ^ send[lane];
+          lane_written[lane] <= lane_written[lane] ^ lane_write[lane];
         end
         for (int bank = 0; bank < BANKS_PER_SLICE; bank++) begin
           credit[bank] <= credit[bank] - CREDIT_BITS'(bank_sent[bank])
@@ -197,36 +229,24 @@ module hcb_crossbar
 
     assign slice_full[slice] = |lane_full;
 
-    // entry 0 is the head of a lane
+    // two entries per lane with a read and a write pointer
     always_ff @(posedge clk) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        logic to_first;
-        to_first = (count[lane] == 2'd0) | ((count[lane] == 2'd1) & send[lane]);
-        if (send[lane] & (count[lane] == 2'd2)) begin
-          entry_marker[lane][0] <= entry_marker[lane][1];
-          entry_bank[lane][0] <= entry_bank[lane][1];
-          entry_row[lane][0] <= entry_row[lane][1];
-          entry_data[lane][0] <= entry_data[lane][1];
-          entry_mask[lane][0] <= entry_mask[lane][1];
-          entry_plain[lane][0] <= entry_plain[lane][1];
-        end
         if (lane_write[lane]) begin
-          if (to_first) begin
-            entry_marker[lane][0] <= lane_marker[lane];
-            entry_bank[lane][0] <= lane_bank[lane];
-            entry_row[lane][0] <= lane_row[lane];
-            entry_data[lane][0] <= lane_data[lane];
-            entry_mask[lane][0] <= lane_mask[lane];
-            entry_plain[lane][0] <= lane_plain[lane];
-          end else begin
-            entry_marker[lane][1] <= lane_marker[lane];
-            entry_bank[lane][1] <= lane_bank[lane];
-            entry_row[lane][1] <= lane_row[lane];
-            entry_data[lane][1] <= lane_data[lane];
-            entry_mask[lane][1] <= lane_mask[lane];
-            entry_plain[lane][1] <= lane_plain[lane];
-          end
+          entry_marker[lane][lane_written[lane]] <= lane_marker[lane];
+          entry_bank[lane][lane_written[lane]] <= lane_bank[lane];
+          entry_row[lane][lane_written[lane]] <= lane_row[lane];
+          entry_data[lane][lane_written[lane]] <= lane_data[lane];
+          entry_mask[lane][lane_written[lane]] <= lane_mask[lane];
+          entry_plain[lane][lane_written[lane]] <= lane_plain[lane];
         end
+      end
+    end
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        head_marker[lane] = entry_marker[lane][lane_read[lane]];
+        head_bank[lane] = entry_bank[lane][lane_read[lane]];
       end
     end
 
@@ -237,7 +257,7 @@ module hcb_crossbar
         slice_marker_valid[slice] <= 1'b0;
       end else begin
         for (int lane = 0; lane < LANES; lane++) begin
-          slice_write_valid[slice*WRITE_PORTS + lane] <= send[lane] & !entry_marker[lane][0];
+          slice_write_valid[slice*WRITE_PORTS + lane] <= send[lane] & !head_marker[lane];
         end
         slice_marker_valid[slice] <= send_marker;
       end
@@ -247,12 +267,12 @@ module hcb_crossbar
       for (int lane = 0; lane < LANES; lane++) begin
         int port;
         port = slice * WRITE_PORTS + lane;
-        if (send[lane] & !entry_marker[lane][0]) begin
-          slice_write_bank[port*BANK_BITS +: BANK_BITS] <= entry_bank[lane][0];
-          slice_write_row[port*ROW_BITS +: ROW_BITS] <= entry_row[lane][0];
-          slice_write_data[port*WORD_BITS +: WORD_BITS] <= entry_data[lane][0];
-          slice_write_mask[port*WORD_LLRS +: WORD_LLRS] <= entry_mask[lane][0];
-          slice_write_plain[port] <= entry_plain[lane][0];
+        if (send[lane] & !head_marker[lane]) begin
+          slice_write_bank[port*BANK_BITS +: BANK_BITS] <= head_bank[lane];
+          slice_write_row[port*ROW_BITS +: ROW_BITS] <= entry_row[lane][lane_read[lane]];
+          slice_write_data[port*WORD_BITS +: WORD_BITS] <= entry_data[lane][lane_read[lane]];
+          slice_write_mask[port*WORD_LLRS +: WORD_LLRS] <= entry_mask[lane][lane_read[lane]];
+          slice_write_plain[port] <= entry_plain[lane][lane_read[lane]];
         end
       end
     end

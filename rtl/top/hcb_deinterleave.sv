@@ -30,8 +30,8 @@ module hcb_deinterleave
     end
   end
 
-  // unit v belongs to row v / T and holds llrs 8 (v mod T) onwards of that row, T = 64 / Qm / 8 + 1;
-  // the last unit of each row stays empty for the row's trailing word
+  // unit v belongs to row v / T and holds llrs 8 (v mod T) onwards of that row, with T = 9, 5, 3, 3
+  // and 2 for Qm = 1, 2, 4, 6 and 8; the last unit of each row stays empty for the row's trailing word
   function automatic int source_lane(input int qm, input int phase, input int unit, input int slot);
     int span;
     int row;

@@ -48,6 +48,7 @@ module hcb_ingress
   output logic [8*7-1:0]                  beat_row_count,
   output logic [7:0]                      beat_row_last,
   output logic [7:0]                      beat_row_stop,
+  output logic                            beat_split,
   output logic                            beat_hold,
   output logic [8*2-1:0]                  beat_row_segments,
   output logic [8*2*7-1:0]                beat_row_break,
@@ -407,13 +408,13 @@ module hcb_ingress
   logic [RING_BITS-1:0]   ring_filler;
   logic [RING_BITS-1:0]   ring_after_filler;
   logic [RING_BITS-1:0]   ring_after_wrap;
-  logic [4:0]             engine_step;
+  logic [5:0]             engine_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_step <= '0;
     end else begin
-      engine_step <= {engine_step[3:0], header_take};
+      engine_step <= {engine_step[4:0], header_take};
     end
   end
 
@@ -566,11 +567,26 @@ module hcb_ingress
   // open words may be kept across beats
   // with repeats, a row's open word must not meet an update of a later row in the same beat or of an
   // earlier row in the next one; rows keep a fixed distance d L mod Nc (one llr less at times for
-  // Qm = 6), so the check runs once per codeblock and keeps no open word if any distance is short
+  // Qm = 6), so the check runs once per codeblock and keeps no open word if any distance is short.
+  // The answer is ready for the third llr beat, so the first two keep no open word with repeats.
   logic cb_hold;
+
+  logic [POS_BITS+1:0] row_distance [ROWS];
+  logic [POS_BITS+1:0] row_wrapped [ROWS];
+  logic [POS_BITS+1:0] row_unwrapped [ROWS];
 
   always_ff @(posedge clk) begin
     if (engine_step[4]) begin
+      for (int row = 1; row < ROWS; row++) begin
+        row_distance[row] <= (POS_BITS+2)'(row_index[row]) - (POS_BITS+2)'(row_index[0]);
+        row_wrapped[row] <= (POS_BITS+2)'(row_index[row]) - (POS_BITS+2)'(row_index[0]) + (POS_BITS+2)'(cb_nc);
+        row_unwrapped[row] <= (POS_BITS+2)'(row_index[row]) - (POS_BITS+2)'(row_index[0]) - (POS_BITS+2)'(cb_nc);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_step[5]) begin
       logic [6:0] limit;
       logic       near;
       unique case (cb_qm)
@@ -584,9 +600,9 @@ module hcb_ingress
         logic [POS_BITS+1:0] raw;
         logic [POS_BITS+1:0] wrapped;
         logic [POS_BITS+1:0] unwrapped;
-        raw = (POS_BITS+2)'(row_index[row]) - (POS_BITS+2)'(row_index[0]);
-        wrapped = raw + (POS_BITS+2)'(cb_nc);
-        unwrapped = raw - (POS_BITS+2)'(cb_nc);
+        raw = row_distance[row];
+        wrapped = row_wrapped[row];
+        unwrapped = row_unwrapped[row];
         if ((4'(row) < cb_qm)
             && ((!raw[POS_BITS+1] && (raw != '0) && (raw <= (POS_BITS+2)'(limit)))
                 || (!wrapped[POS_BITS+1] && (wrapped != '0) && (wrapped <= (POS_BITS+2)'(limit)))
@@ -694,6 +710,7 @@ module hcb_ingress
   // token register
   logic token_load;
   logic first_pending;
+  logic second_pending;
 
   assign token_load = beat_take | end_take;
   assign row_advance = beat_take;
@@ -726,10 +743,14 @@ module hcb_ingress
       beat_wrap_position <= ring_after_wrap;
       beat_row_last <= token_last;
       beat_row_stop <= seg_stop;
-      beat_hold <= first_pending ? cb_plain : cb_hold;
+      beat_hold <= (first_pending | second_pending) ? cb_plain : cb_hold;
+      beat_split <= 1'b0;
       for (int row = 0; row < ROWS; row++) begin
         beat_row_count[row*7 +: 7] <= token_count[row];
         beat_row_segments[row*2 +: 2] <= seg_count[row];
+        if ((row < 4'(cb_qm)) && (seg_count[row] != 2'd1)) begin
+          beat_split <= 1'b1;
+        end
         beat_row_break[row*14 +: 7] <= seg_break1[row];
         beat_row_break[row*14+7 +: 7] <= seg_break2[row];
         beat_row_after_filler[row*2] <= seg_filler1[row];
@@ -747,6 +768,7 @@ module hcb_ingress
       end_pending <= 1'b0;
       grant_wait <= 1'b0;
       first_pending <= 1'b0;
+      second_pending <= 1'b0;
       phase <= 3'd0;
       frame_error <= 1'b0;
     end else begin
@@ -761,6 +783,7 @@ module hcb_ingress
       end
       if (token_load) begin
         first_pending <= 1'b0;
+        second_pending <= first_pending;
       end
       if (beat_take) begin
         phase <= (cb_qm != 4'd6) ? 3'd0 : (phase >= 3'd2) ? phase - 3'd2 : phase + 3'd4;
