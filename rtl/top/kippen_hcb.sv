@@ -89,42 +89,46 @@ module kippen_hcb
   logic                          end_misframed;
   logic                          frame_error;
   logic                          pipe_hold;
-  logic                          queue_full;
+  logic                          queue_hold;
+  logic                          delay_load;
+  logic                          rows_load;
+  logic                          pass_advance;
   logic                          beat_valid;
   logic [BEAT_BITS-1:0]          beat_data;
-  logic [6:0]                    beat_count;
-  logic [2:0]                    beat_phase;
   logic                          beat_first;
   logic                          beat_end;
-  logic [7:0]                    beat_row_end;
-  logic [3:0]                    cb_qm;
-  logic [POS_BITS-1:0]           cb_ncomp;
-  logic [POS_BITS-1:0]           cb_filler_start;
-  logic [POS_BITS-1:0]           cb_filler_count;
-  logic [8*POS_BITS-1:0]         cb_row_start;
-  logic [GROUP_BITS-1:0]         cb_ring_offset;
-  logic                          cb_plain;
-  logic                          row_valid;
-  logic [12*WORD_BITS-1:0]       row_data;
-  logic [8*7-1:0]                row_count;
-  logic                          row_first;
-  logic                          row_end;
-  logic [7:0]                    row_last;
-  logic                          seg_valid;
-  logic [12*WORD_BITS-1:0]       seg_data;
-  logic                          seg_end;
-  logic [7:0]                    seg_last;
-  logic [7:0]                    seg_continue;
-  logic [8*3*7-1:0]              seg_slot;
-  logic [8*3*7-1:0]              seg_count;
-  logic [8*3*POS_BITS-1:0]       seg_position;
-  logic [SLICES*8-1:0]           aligned_valid;
-  logic [SLICES*8*BANK_BITS-1:0] aligned_bank;
-  logic [SLICES*8*ROW_BITS-1:0]  aligned_row;
-  logic [SLICES*8*WORD_BITS-1:0] aligned_data;
-  logic [SLICES*8*WORD_LLRS-1:0] aligned_mask;
-  logic [SLICES*8-1:0]           aligned_plain;
-  logic                          aligned_marker;
+  logic [3:0]                    beat_qm;
+  logic [2:0]                    beat_phase;
+  logic                          beat_plain;
+  logic [GROUP_BITS+5:0]         beat_filler_position;
+  logic [GROUP_BITS+5:0]         beat_wrap_position;
+  logic [8*7-1:0]                beat_row_count;
+  logic [7:0]                    beat_row_last;
+  logic [7:0]                    beat_row_stop;
+  logic                          beat_split;
+  logic                          beat_hold;
+  logic [8*2-1:0]                beat_row_segments;
+  logic [8*2*7-1:0]              beat_row_break;
+  logic [8*2-1:0]                beat_row_after_filler;
+  logic [8*(GROUP_BITS+6)-1:0]   beat_row_position;
+  logic [18*WORD_BITS-1:0]       row_data;
+  logic [3:0]                    align_qm;
+  logic [18*3-1:0]               unit_rotate;
+  logic [7:0]                    row_merge;
+  logic [7:0]                    row_capture;
+  logic [7:0]                    row_capture_trailing;
+  logic                          pass_valid;
+  logic [2:0]                    pass_number;
+  logic [17:0]                   pass_words;
+  logic [18*2-1:0]               pass_slice;
+  logic [18*5-1:0]               pass_rank;
+  logic [18*BANK_BITS-1:0]       pass_bank;
+  logic [18*ROW_BITS-1:0]        pass_row;
+  logic [18*WORD_LLRS-1:0]       pass_mask;
+  logic [17:0]                   pass_plain;
+  logic                          pass_marker;
+  logic [SLICES*5-1:0]           pass_marker_rank;
+  logic [18*WORD_BITS-1:0]       pass_data;
 
   logic [SLICES*WRITE_PORTS-1:0]            slice_write_valid;
   logic [SLICES*WRITE_PORTS*BANK_BITS-1:0]  slice_write_bank;
@@ -136,126 +140,129 @@ module kippen_hcb
   logic [SLICES*BANKS_PER_SLICE-1:0]        slice_credit_return;
 
   hcb_ingress u_ingress (
-    .clk                 (clk),
-    .rst_n               (top_rst_n),
-    .s_llr_tdata         (s_llr_tdata),
-    .s_llr_tvalid        (s_llr_tvalid),
-    .s_llr_tlast         (s_llr_tlast),
-    .s_llr_tuser         (s_llr_tuser),
-    .s_llr_tready        (llr_ready),
-    .header_valid        (header_valid),
-    .header_kind         (header_kind),
-    .header_id           (header_id),
-    .header_prior        (header_prior),
-    .header_first        (header_first),
-    .header_groups       (header_groups),
-    .header_ncb          (header_ncb),
-    .header_filler_start (header_filler_start),
-    .header_filler_count (header_filler_count),
-    .header_data         (header_data),
-    .header_grant        (header_grant),
-    .grant_base          (grant_base),
-    .end_valid           (end_valid),
-    .end_misframed       (end_misframed),
-    .frame_error         (frame_error),
-    .pipe_hold           (pipe_hold),
-    .queue_full          (queue_full),
-    .beat_valid          (beat_valid),
-    .beat_data           (beat_data),
-    .beat_count          (beat_count),
-    .beat_phase          (beat_phase),
-    .beat_first          (beat_first),
-    .beat_end            (beat_end),
-    .beat_row_end        (beat_row_end),
-    .cb_qm               (cb_qm),
-    .cb_ncomp            (cb_ncomp),
-    .cb_filler_start     (cb_filler_start),
-    .cb_filler_count     (cb_filler_count),
-    .cb_row_start        (cb_row_start),
-    .cb_ring_offset      (cb_ring_offset),
-    .cb_plain            (cb_plain)
+    .clk                   (clk),
+    .rst_n                 (top_rst_n),
+    .s_llr_tdata           (s_llr_tdata),
+    .s_llr_tvalid          (s_llr_tvalid),
+    .s_llr_tlast           (s_llr_tlast),
+    .s_llr_tuser           (s_llr_tuser),
+    .s_llr_tready          (llr_ready),
+    .header_valid          (header_valid),
+    .header_kind           (header_kind),
+    .header_id             (header_id),
+    .header_prior          (header_prior),
+    .header_first          (header_first),
+    .header_groups         (header_groups),
+    .header_ncb            (header_ncb),
+    .header_filler_start   (header_filler_start),
+    .header_filler_count   (header_filler_count),
+    .header_data           (header_data),
+    .header_grant          (header_grant),
+    .grant_base            (grant_base),
+    .end_valid             (end_valid),
+    .end_misframed         (end_misframed),
+    .frame_error           (frame_error),
+    .pipe_hold             (pipe_hold),
+    .beat_valid            (beat_valid),
+    .beat_data             (beat_data),
+    .beat_first            (beat_first),
+    .beat_end              (beat_end),
+    .beat_qm               (beat_qm),
+    .beat_phase            (beat_phase),
+    .beat_plain            (beat_plain),
+    .beat_filler_position  (beat_filler_position),
+    .beat_wrap_position    (beat_wrap_position),
+    .beat_row_count        (beat_row_count),
+    .beat_row_last         (beat_row_last),
+    .beat_row_stop         (beat_row_stop),
+    .beat_split            (beat_split),
+    .beat_hold             (beat_hold),
+    .beat_row_segments     (beat_row_segments),
+    .beat_row_break        (beat_row_break),
+    .beat_row_after_filler (beat_row_after_filler),
+    .beat_row_position     (beat_row_position)
   );
 
   hcb_deinterleave u_deinterleave (
-    .clk          (clk),
-    .rst_n        (top_rst_n),
-    .pipe_hold    (pipe_hold),
-    .beat_valid   (beat_valid),
-    .beat_data    (beat_data),
-    .beat_count   (beat_count),
-    .beat_phase   (beat_phase),
-    .beat_first   (beat_first),
-    .beat_end     (beat_end),
-    .beat_row_end (beat_row_end),
-    .cb_qm        (cb_qm),
-    .row_valid    (row_valid),
-    .row_data     (row_data),
-    .row_count    (row_count),
-    .row_first    (row_first),
-    .row_end      (row_end),
-    .row_last     (row_last)
+    .clk         (clk),
+    .delay_load  (delay_load),
+    .rows_load   (rows_load),
+    .beat_data   (beat_data),
+    .beat_qm     (beat_qm),
+    .beat_phase  (beat_phase),
+    .row_data    (row_data)
   );
 
   hcb_address u_address (
-    .clk             (clk),
-    .rst_n           (top_rst_n),
-    .pipe_hold       (pipe_hold),
-    .row_valid       (row_valid),
-    .row_data        (row_data),
-    .row_count       (row_count),
-    .row_first       (row_first),
-    .row_end         (row_end),
-    .row_last        (row_last),
-    .cb_qm           (cb_qm),
-    .cb_ncomp        (cb_ncomp),
-    .cb_filler_start (cb_filler_start),
-    .cb_filler_count (cb_filler_count),
-    .cb_row_start    (cb_row_start),
-    .seg_valid       (seg_valid),
-    .seg_data        (seg_data),
-    .seg_end         (seg_end),
-    .seg_last        (seg_last),
-    .seg_continue    (seg_continue),
-    .seg_slot        (seg_slot),
-    .seg_count       (seg_count),
-    .seg_position    (seg_position)
+    .clk                   (clk),
+    .rst_n                 (top_rst_n),
+    .beat_valid            (beat_valid),
+    .beat_first            (beat_first),
+    .beat_end              (beat_end),
+    .beat_qm               (beat_qm),
+    .beat_plain            (beat_plain),
+    .beat_filler_position  (beat_filler_position),
+    .beat_wrap_position    (beat_wrap_position),
+    .beat_row_count        (beat_row_count),
+    .beat_row_last         (beat_row_last),
+    .beat_row_stop         (beat_row_stop),
+    .beat_split            (beat_split),
+    .beat_hold             (beat_hold),
+    .beat_row_segments     (beat_row_segments),
+    .beat_row_break        (beat_row_break),
+    .beat_row_after_filler (beat_row_after_filler),
+    .beat_row_position     (beat_row_position),
+    .queue_hold            (queue_hold),
+    .pipe_hold             (pipe_hold),
+    .delay_load            (delay_load),
+    .rows_load             (rows_load),
+    .pass_advance          (pass_advance),
+    .align_qm              (align_qm),
+    .unit_rotate           (unit_rotate),
+    .row_merge             (row_merge),
+    .row_capture           (row_capture),
+    .row_capture_trailing  (row_capture_trailing),
+    .pass_valid            (pass_valid),
+    .pass_number           (pass_number),
+    .pass_words            (pass_words),
+    .pass_slice            (pass_slice),
+    .pass_rank             (pass_rank),
+    .pass_bank             (pass_bank),
+    .pass_row              (pass_row),
+    .pass_mask             (pass_mask),
+    .pass_plain            (pass_plain),
+    .pass_marker           (pass_marker),
+    .pass_marker_rank      (pass_marker_rank)
   );
 
   hcb_align u_align (
-    .clk            (clk),
-    .rst_n          (top_rst_n),
-    .seg_valid      (seg_valid),
-    .seg_data       (seg_data),
-    .seg_end        (seg_end),
-    .seg_last       (seg_last),
-    .seg_continue   (seg_continue),
-    .seg_slot       (seg_slot),
-    .seg_count      (seg_count),
-    .seg_position   (seg_position),
-    .cb_qm          (cb_qm),
-    .cb_ring_offset (cb_ring_offset),
-    .cb_plain       (cb_plain),
-    .pipe_hold      (pipe_hold),
-    .word_valid     (aligned_valid),
-    .word_bank      (aligned_bank),
-    .word_row       (aligned_row),
-    .word_data      (aligned_data),
-    .word_mask      (aligned_mask),
-    .word_plain     (aligned_plain),
-    .word_marker    (aligned_marker)
+    .clk                  (clk),
+    .row_data             (row_data),
+    .align_qm             (align_qm),
+    .unit_rotate          (unit_rotate),
+    .row_merge            (row_merge),
+    .row_capture          (row_capture),
+    .row_capture_trailing (row_capture_trailing),
+    .pass_advance         (pass_advance),
+    .pass_data            (pass_data)
   );
 
   hcb_crossbar u_crossbar (
     .clk                 (clk),
     .rst_n               (top_rst_n),
-    .word_valid          (aligned_valid),
-    .word_bank           (aligned_bank),
-    .word_row            (aligned_row),
-    .word_data           (aligned_data),
-    .word_mask           (aligned_mask),
-    .word_plain          (aligned_plain),
-    .word_marker         (aligned_marker),
-    .queue_full          (queue_full),
+    .pass_valid          (pass_valid),
+    .pass_number         (pass_number),
+    .pass_words          (pass_words),
+    .pass_slice          (pass_slice),
+    .pass_rank           (pass_rank),
+    .pass_bank           (pass_bank),
+    .pass_row            (pass_row),
+    .pass_mask           (pass_mask),
+    .pass_plain          (pass_plain),
+    .pass_marker         (pass_marker),
+    .pass_marker_rank    (pass_marker_rank),
+    .pass_data           (pass_data),
+    .queue_hold          (queue_hold),
     .slice_write_valid   (slice_write_valid),
     .slice_write_bank    (slice_write_bank),
     .slice_write_row     (slice_write_row),
