@@ -390,7 +390,7 @@ module hcb_ingress
   logic                   cb_plain;
   logic [POS_BITS:0]      cb_nc_fs;
   logic [E_BITS-1:0]      cb_l;
-  logic [E_BITS+1:0]      cb_nc3;
+  logic [POS_BITS+1:0]    cb_nc3;
   logic [POS_BITS-1:0]    cb_lm;
   logic [POS_BITS-1:0]    cb_a1;
   logic [POS_BITS-1:0]    cb_a2;
@@ -422,6 +422,8 @@ module hcb_ingress
   always_ff @(posedge clk) begin
     if (engine_step[0]) begin
       logic [32:0] product;
+      logic [E_BITS-1:0] quotient;
+      logic [E_BITS+1:0] quotient_less;
       logic [E_BITS:0] e_minus;
       logic [1:0] beat_mod3;
       cb_qm <= h1_qm;
@@ -431,15 +433,24 @@ module hcb_ingress
       cb_filler_break <= (h1_f != '0) & (h1_fs != '0) & (h1_fs < h1_nc);
       cb_plain <= h1_e <= E_BITS'(h1_nc);
       cb_nc_fs <= {1'b0, h1_nc} + {1'b0, h1_fs};
-      cb_nc3 <= (E_BITS+2)'(h1_nc) + (E_BITS+2)'({h1_nc, 1'b0});
+      cb_nc3 <= (POS_BITS+2)'(h1_nc) + (POS_BITS+2)'({h1_nc, 1'b0});
       product = 33'(h1_product_low) + 33'({h1_product_high, 8'd0});
+      // L is at most 4 Nc for two rows or more and loses 2 Nc here, the rest in step 2;
+      // L for Qm = 6 stays below 4 Nc / 3
       unique case (h1_qm)
-        4'd2: cb_l <= h1_e >> 1;
-        4'd4: cb_l <= h1_e >> 2;
-        4'd6: cb_l <= E_BITS'(product >> 17);
-        4'd8: cb_l <= h1_e >> 3;
-        default: cb_l <= h1_e;
+        4'd2: quotient = h1_e >> 1;
+        4'd4: quotient = h1_e >> 2;
+        4'd8: quotient = h1_e >> 3;
+        default: quotient = h1_e;
       endcase
+      quotient_less = (E_BITS+2)'(quotient) - (E_BITS+2)'({h1_nc, 1'b0});
+      if (h1_qm == 4'd6) begin
+        cb_l <= E_BITS'(product >> 17);
+      end else if (!quotient_less[E_BITS+1]) begin
+        cb_l <= quotient_less[E_BITS-1:0];
+      end else begin
+        cb_l <= quotient;
+      end
       cb_beats <= BEATS_BITS'((18'(h1_e) + 18'd63) >> 6);
       cb_last_lanes <= (h1_e[5:0] == 6'd0) ? 7'd64 : {1'b0, h1_e[5:0]};
       e_minus = {1'b0, h1_e} - 18'd1;
@@ -466,17 +477,9 @@ module hcb_ingress
     if (engine_step[1]) begin
       logic [E_BITS+1:0] less1;
       logic [E_BITS+1:0] less2;
-      logic [E_BITS+1:0] less3;
-      logic [E_BITS+1:0] less4;
       less1 = (E_BITS+2)'(cb_l) - (E_BITS+2)'(cb_nc);
       less2 = (E_BITS+2)'(cb_l) - (E_BITS+2)'({cb_nc, 1'b0});
-      less3 = (E_BITS+2)'(cb_l) - cb_nc3;
-      less4 = (E_BITS+2)'(cb_l) - (E_BITS+2)'({cb_nc, 2'b0});
-      if (!less4[E_BITS+1]) begin
-        cb_lm <= less4[POS_BITS-1:0];
-      end else if (!less3[E_BITS+1]) begin
-        cb_lm <= less3[POS_BITS-1:0];
-      end else if (!less2[E_BITS+1]) begin
+      if (!less2[E_BITS+1]) begin
         cb_lm <= less2[POS_BITS-1:0];
       end else if (!less1[E_BITS+1]) begin
         cb_lm <= less1[POS_BITS-1:0];
@@ -507,7 +510,14 @@ module hcb_ingress
     end
   end
 
-  // step 3: c0 plus multiples of L, modulo Nc
+  // step 3: c0 plus multiples of L, modulo Nc; each reduction is sized to the range of its sum
+  function automatic logic [POS_BITS-1:0] reduce1(input logic [POS_BITS:0] value,
+                                                  input logic [POS_BITS-1:0] nc);
+    logic [POS_BITS+1:0] minus1;
+    minus1 = (POS_BITS+2)'(value) - (POS_BITS+2)'(nc);
+    return minus1[POS_BITS+1] ? value[POS_BITS-1:0] : minus1[POS_BITS-1:0];
+  endfunction
+
   function automatic logic [POS_BITS-1:0] reduce2(input logic [POS_BITS+1:0] value,
                                                   input logic [POS_BITS-1:0] nc);
     logic [POS_BITS+2:0] minus1;
@@ -536,10 +546,10 @@ module hcb_ingress
 
   always_ff @(posedge clk) begin
     if (engine_step[2]) begin
-      cb_a1 <= reduce2((POS_BITS+2)'(cb_c0) + (POS_BITS+2)'(cb_lm), cb_nc);
-      cb_a2 <= reduce3((POS_BITS+2)'(cb_c0) + (POS_BITS+2)'({cb_lm, 1'b0}), cb_nc, cb_nc3[POS_BITS+1:0]);
-      cb_t2 <= reduce2((POS_BITS+2)'({cb_lm, 1'b0}), cb_nc);
-      cb_t4 <= reduce3((POS_BITS+2)'({cb_lm, 2'b0}), cb_nc, cb_nc3[POS_BITS+1:0]);
+      cb_a1 <= reduce1((POS_BITS+1)'(cb_c0) + (POS_BITS+1)'(cb_lm), cb_nc);
+      cb_a2 <= reduce2((POS_BITS+2)'(cb_c0) + (POS_BITS+2)'({cb_lm, 1'b0}), cb_nc);
+      cb_t2 <= reduce1({cb_lm, 1'b0}, cb_nc);
+      cb_t4 <= reduce3((POS_BITS+2)'({cb_lm, 2'b0}), cb_nc, cb_nc3);
     end
   end
 
@@ -553,12 +563,11 @@ module hcb_ingress
       row_index[0] <= cb_c0;
       row_index[1] <= cb_a1;
       row_index[2] <= cb_a2;
-      row_index[3] <= reduce2((POS_BITS+2)'(cb_a2) + (POS_BITS+2)'(cb_lm), cb_nc);
-      row_index[4] <= reduce2((POS_BITS+2)'(cb_c0) + (POS_BITS+2)'(cb_t4), cb_nc);
-      row_index[5] <= reduce2((POS_BITS+2)'(cb_a1) + (POS_BITS+2)'(cb_t4), cb_nc);
-      row_index[6] <= reduce2((POS_BITS+2)'(cb_a2) + (POS_BITS+2)'(cb_t4), cb_nc);
-      row_index[7] <= reduce3((POS_BITS+2)'(cb_a1) + (POS_BITS+2)'(cb_t2) + (POS_BITS+2)'(cb_t4), cb_nc,
-                              cb_nc3[POS_BITS+1:0]);
+      row_index[3] <= reduce1((POS_BITS+1)'(cb_a2) + (POS_BITS+1)'(cb_lm), cb_nc);
+      row_index[4] <= reduce1((POS_BITS+1)'(cb_c0) + (POS_BITS+1)'(cb_t4), cb_nc);
+      row_index[5] <= reduce1((POS_BITS+1)'(cb_a1) + (POS_BITS+1)'(cb_t4), cb_nc);
+      row_index[6] <= reduce1((POS_BITS+1)'(cb_a2) + (POS_BITS+1)'(cb_t4), cb_nc);
+      row_index[7] <= reduce2((POS_BITS+2)'(cb_a1) + (POS_BITS+2)'(cb_t2) + (POS_BITS+2)'(cb_t4), cb_nc);
     end else if (row_advance) begin
       row_index <= row_index_next;
     end
@@ -571,43 +580,46 @@ module hcb_ingress
   // The answer is ready for the third llr beat, so the first two keep no open word with repeats.
   logic cb_hold;
 
-  logic [POS_BITS+1:0] row_distance [ROWS];
-  logic [POS_BITS+1:0] row_wrapped [ROWS];
-  logic [POS_BITS+1:0] row_unwrapped [ROWS];
+  logic signed [POS_BITS+1:0] row_distance [ROWS];
+  logic signed [POS_BITS+1:0] wrap_low;
+  logic signed [POS_BITS+1:0] wrap_high;
+  logic signed [POS_BITS+1:0] behind_low;
+  logic        [6:0]          near_limit;
 
   always_ff @(posedge clk) begin
-    if (engine_step[4]) begin
-      for (int row = 1; row < ROWS; row++) begin
-        row_distance[row] <= (POS_BITS+2)'(row_index[row]) - (POS_BITS+2)'(row_index[0]);
-        row_wrapped[row] <= (POS_BITS+2)'(row_index[row]) - (POS_BITS+2)'(row_index[0]) + (POS_BITS+2)'(cb_nc);
-        row_unwrapped[row] <= (POS_BITS+2)'(row_index[row]) - (POS_BITS+2)'(row_index[0]) - (POS_BITS+2)'(cb_nc);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (engine_step[5]) begin
+    if (engine_step[2]) begin
       logic [6:0] limit;
-      logic       near;
       unique case (cb_qm)
         4'd2: limit = 7'd39;
         4'd4: limit = 7'd23;
         4'd6: limit = 7'd19;
         default: limit = 7'd15;
       endcase
+      near_limit <= limit;
+      wrap_low <= (POS_BITS+2)'(1) - (POS_BITS+2)'(cb_nc);
+      wrap_high <= (POS_BITS+2)'(limit) - (POS_BITS+2)'(cb_nc);
+      behind_low <= (POS_BITS+2)'(cb_nc) - (POS_BITS+2)'(9);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_step[4]) begin
+      for (int row = 1; row < ROWS; row++) begin
+        row_distance[row] <= (POS_BITS+2)'(row_index[row]) - (POS_BITS+2)'(row_index[0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_step[5]) begin
+      logic near;
       near = 1'b0;
       for (int row = 1; row < ROWS; row++) begin
-        logic [POS_BITS+1:0] raw;
-        logic [POS_BITS+1:0] wrapped;
-        logic [POS_BITS+1:0] unwrapped;
-        raw = row_distance[row];
-        wrapped = row_wrapped[row];
-        unwrapped = row_unwrapped[row];
         if ((4'(row) < cb_qm)
-            && ((!raw[POS_BITS+1] && (raw != '0) && (raw <= (POS_BITS+2)'(limit)))
-                || (!wrapped[POS_BITS+1] && (wrapped != '0) && (wrapped <= (POS_BITS+2)'(limit)))
-                || ($signed(raw) < 0 && $signed(raw) >= -(POS_BITS+2)'(9))
-                || ($signed(unwrapped) < 0 && $signed(unwrapped) >= -(POS_BITS+2)'(9)))) begin
+            && (((row_distance[row] >= 1) && (row_distance[row] <= $signed((POS_BITS+2)'(near_limit))))
+                || ((row_distance[row] >= wrap_low) && (row_distance[row] <= wrap_high))
+                || ((row_distance[row] >= -9) && (row_distance[row] <= -1))
+                || (row_distance[row] >= behind_low))) begin
           near = 1'b1;
         end
       end
