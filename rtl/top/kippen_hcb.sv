@@ -73,55 +73,62 @@ module kippen_hcb
   assign scan_out[SCAN_CHAINS_TOP-1:0] = '0;
 
   // write datapath
-  logic                                header_valid;
-  logic [1:0]                          header_kind;
-  logic [ID_BITS-1:0]                  header_id;
-  logic                                header_prior;
-  logic [RANGE_BITS-1:0]               header_first;
-  logic [RANGE_BITS-1:0]               header_groups;
-  logic [POS_BITS-1:0]                 header_ncb;
-  logic [POS_BITS-1:0]                 header_filler_start;
-  logic [POS_BITS-1:0]                 header_filler_count;
-  logic [31:0]                         header_data;
-  logic                                header_grant;
-  logic [GROUP_BITS-1:0]               grant_base;
-  logic                                end_valid;
-  logic                                end_misframed;
-  logic                                frame_error;
-  logic                                pipe_hold;
-  logic                                queue_full;
-  logic                                beat_valid;
-  logic [BEAT_BITS-1:0]                beat_data;
-  logic                                beat_first;
-  logic                                beat_end;
-  logic [3:0]                          beat_qm;
-  logic [2:0]                          beat_phase;
-  logic                                beat_plain;
-  logic [GROUP_BITS+5:0]               beat_filler_position;
-  logic [GROUP_BITS+5:0]               beat_wrap_position;
-  logic [8*7-1:0]                      beat_row_count;
-  logic [7:0]                          beat_row_last;
-  logic [7:0]                          beat_row_stop;
-  logic [8*2-1:0]                      beat_row_segments;
-  logic [8*2*7-1:0]                    beat_row_break;
-  logic [8*2-1:0]                      beat_row_after_filler;
-  logic [8*(GROUP_BITS+6)-1:0]         beat_row_position;
-  logic                                delay_load;
-  logic                                rows_load;
-  logic [12*WORD_BITS-1:0]             row_data;
-  logic [3:0]                          align_qm;
-  logic [12*3-1:0]                     unit_rotate;
-  logic [11:0]                         unit_merge;
-  logic [7:0]                          row_capture;
-  logic [7:0]                          row_capture_unit;
-  logic [SLICES*4*25-1:0]              slot_select;
-  logic [SLICES*8-1:0]                 slot_valid;
-  logic [SLICES*8*BANK_BITS-1:0]       slot_bank;
-  logic [SLICES*8*ROW_BITS-1:0]        slot_row;
-  logic [SLICES*8*WORD_LLRS-1:0]       slot_mask;
-  logic [SLICES*8-1:0]                 slot_plain;
-  logic                                slot_marker;
-  logic [SLICES*8*WORD_BITS-1:0]       slot_data;
+  logic                          header_valid;
+  logic [1:0]                    header_kind;
+  logic [ID_BITS-1:0]            header_id;
+  logic                          header_prior;
+  logic [RANGE_BITS-1:0]         header_first;
+  logic [RANGE_BITS-1:0]         header_groups;
+  logic [POS_BITS-1:0]           header_ncb;
+  logic [POS_BITS-1:0]           header_filler_start;
+  logic [POS_BITS-1:0]           header_filler_count;
+  logic [31:0]                   header_data;
+  logic                          header_grant;
+  logic [GROUP_BITS-1:0]         grant_base;
+  logic                          end_valid;
+  logic                          end_misframed;
+  logic                          frame_error;
+  logic                          pipe_hold;
+  logic                          queue_hold;
+  logic                          delay_load;
+  logic                          rows_load;
+  logic                          pass_advance;
+  logic                          beat_valid;
+  logic [BEAT_BITS-1:0]          beat_data;
+  logic                          beat_first;
+  logic                          beat_end;
+  logic [3:0]                    beat_qm;
+  logic [2:0]                    beat_phase;
+  logic                          beat_plain;
+  logic [GROUP_BITS+5:0]         beat_filler_position;
+  logic [GROUP_BITS+5:0]         beat_wrap_position;
+  logic [8*7-1:0]                beat_row_count;
+  logic [7:0]                    beat_row_last;
+  logic [7:0]                    beat_row_stop;
+  logic                          beat_split;
+  logic                          beat_hold;
+  logic [8*2-1:0]                beat_row_segments;
+  logic [8*2*7-1:0]              beat_row_break;
+  logic [8*2-1:0]                beat_row_after_filler;
+  logic [8*(GROUP_BITS+6)-1:0]   beat_row_position;
+  logic [18*WORD_BITS-1:0]       row_data;
+  logic [3:0]                    align_qm;
+  logic [18*3-1:0]               unit_rotate;
+  logic [7:0]                    row_merge;
+  logic [7:0]                    row_capture;
+  logic [7:0]                    row_capture_trailing;
+  logic                          pass_valid;
+  logic [2:0]                    pass_number;
+  logic [17:0]                   pass_words;
+  logic [18*2-1:0]               pass_slice;
+  logic [18*5-1:0]               pass_rank;
+  logic [18*BANK_BITS-1:0]       pass_bank;
+  logic [18*ROW_BITS-1:0]        pass_row;
+  logic [18*WORD_LLRS-1:0]       pass_mask;
+  logic [17:0]                   pass_plain;
+  logic                          pass_marker;
+  logic [SLICES*5-1:0]           pass_marker_rank;
+  logic [18*WORD_BITS-1:0]       pass_data;
 
   logic [SLICES*WRITE_PORTS-1:0]            slice_write_valid;
   logic [SLICES*WRITE_PORTS*BANK_BITS-1:0]  slice_write_bank;
@@ -168,6 +175,8 @@ module kippen_hcb
     .beat_row_count        (beat_row_count),
     .beat_row_last         (beat_row_last),
     .beat_row_stop         (beat_row_stop),
+    .beat_split            (beat_split),
+    .beat_hold             (beat_hold),
     .beat_row_segments     (beat_row_segments),
     .beat_row_break        (beat_row_break),
     .beat_row_after_filler (beat_row_after_filler),
@@ -175,13 +184,13 @@ module kippen_hcb
   );
 
   hcb_deinterleave u_deinterleave (
-    .clk        (clk),
-    .delay_load (delay_load),
-    .rows_load  (rows_load),
-    .beat_data  (beat_data),
-    .beat_qm    (beat_qm),
-    .beat_phase (beat_phase),
-    .row_data   (row_data)
+    .clk         (clk),
+    .delay_load  (delay_load),
+    .rows_load   (rows_load),
+    .beat_data   (beat_data),
+    .beat_qm     (beat_qm),
+    .beat_phase  (beat_phase),
+    .row_data    (row_data)
   );
 
   hcb_address u_address (
@@ -197,52 +206,63 @@ module kippen_hcb
     .beat_row_count        (beat_row_count),
     .beat_row_last         (beat_row_last),
     .beat_row_stop         (beat_row_stop),
+    .beat_split            (beat_split),
+    .beat_hold             (beat_hold),
     .beat_row_segments     (beat_row_segments),
     .beat_row_break        (beat_row_break),
     .beat_row_after_filler (beat_row_after_filler),
     .beat_row_position     (beat_row_position),
-    .queue_full            (queue_full),
+    .queue_hold            (queue_hold),
     .pipe_hold             (pipe_hold),
     .delay_load            (delay_load),
     .rows_load             (rows_load),
+    .pass_advance          (pass_advance),
     .align_qm              (align_qm),
     .unit_rotate           (unit_rotate),
-    .unit_merge            (unit_merge),
+    .row_merge             (row_merge),
     .row_capture           (row_capture),
-    .row_capture_unit      (row_capture_unit),
-    .slot_select           (slot_select),
-    .slot_valid            (slot_valid),
-    .slot_bank             (slot_bank),
-    .slot_row              (slot_row),
-    .slot_mask             (slot_mask),
-    .slot_plain            (slot_plain),
-    .slot_marker           (slot_marker)
+    .row_capture_trailing  (row_capture_trailing),
+    .pass_valid            (pass_valid),
+    .pass_number           (pass_number),
+    .pass_words            (pass_words),
+    .pass_slice            (pass_slice),
+    .pass_rank             (pass_rank),
+    .pass_bank             (pass_bank),
+    .pass_row              (pass_row),
+    .pass_mask             (pass_mask),
+    .pass_plain            (pass_plain),
+    .pass_marker           (pass_marker),
+    .pass_marker_rank      (pass_marker_rank)
   );
 
   hcb_align u_align (
-    .clk              (clk),
-    .queue_full       (queue_full),
-    .row_data         (row_data),
-    .align_qm         (align_qm),
-    .unit_rotate      (unit_rotate),
-    .unit_merge       (unit_merge),
-    .row_capture      (row_capture),
-    .row_capture_unit (row_capture_unit),
-    .slot_select      (slot_select),
-    .slot_data        (slot_data)
+    .clk                  (clk),
+    .row_data             (row_data),
+    .align_qm             (align_qm),
+    .unit_rotate          (unit_rotate),
+    .row_merge            (row_merge),
+    .row_capture          (row_capture),
+    .row_capture_trailing (row_capture_trailing),
+    .pass_advance         (pass_advance),
+    .pass_data            (pass_data)
   );
 
   hcb_crossbar u_crossbar (
     .clk                 (clk),
     .rst_n               (top_rst_n),
-    .slot_valid          (slot_valid),
-    .slot_bank           (slot_bank),
-    .slot_row            (slot_row),
-    .slot_mask           (slot_mask),
-    .slot_plain          (slot_plain),
-    .slot_marker         (slot_marker),
-    .slot_data           (slot_data),
-    .queue_full          (queue_full),
+    .pass_valid          (pass_valid),
+    .pass_number         (pass_number),
+    .pass_words          (pass_words),
+    .pass_slice          (pass_slice),
+    .pass_rank           (pass_rank),
+    .pass_bank           (pass_bank),
+    .pass_row            (pass_row),
+    .pass_mask           (pass_mask),
+    .pass_plain          (pass_plain),
+    .pass_marker         (pass_marker),
+    .pass_marker_rank    (pass_marker_rank),
+    .pass_data           (pass_data),
+    .queue_hold          (queue_hold),
     .slice_write_valid   (slice_write_valid),
     .slice_write_bank    (slice_write_bank),
     .slice_write_row     (slice_write_row),
