@@ -1,18 +1,35 @@
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top
 .PHONY: own-checks check-physical check-physical-slice check-physical-top
+.PHONY: check-scan check-scan-slice check-scan-top check-xprop check-xprop-netlist
+
+-include tools/simulate.mk
 
 CHECKS := $(BUILD)/checks
 
-# the final layouts, as the sign-off command exports them
-SIGNOFF_OUT ?= $(BUILD)/signoff
-SLICE_FINAL_DEF ?= $(SIGNOFF_OUT)/hcb_slice/layout/final.def
-TOP_FINAL_DEF ?= $(SIGNOFF_OUT)/kippen_hcb/layout/final.def
+# each level's final layout, netlist and parasitics
+SLICE_FINAL_DEF ?= $(LAYOUT)/hcb_slice/13_final.def
+TOP_FINAL_DEF ?= $(LAYOUT)/kippen_hcb/13_final.def
+SLICE_FINAL_NETLIST ?= $(LAYOUT)/hcb_slice/final/hcb_slice.v
+TOP_FINAL_NETLIST ?= $(LAYOUT)/kippen_hcb/final/kippen_hcb.v
+
+# memory models and the kit's cells, renamed for each threshold flavor
+# Flop outputs get 20 ps so that a chain shifts cleanly behind a clock tree of zero-delay buffers.
+MEMORY_MODELS := tb/hcb_tb_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x256.sv
+CELL_SOURCES := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+CELL_MODELS := $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
+
+$(CHECKS)/cells/asap7_%.v: $(CELL_SOURCES)
+	@mkdir -p $(@D)
+	cat $^ | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e 's/altos_/altos_$*_/g' \
+	  -e 's/^\tbuf (\(QN\?\), /\tbuf #0.02 (\1, /' > $@
 
 top_views_env = SLICE_LEF=$(SLICE_VIEWS)/hcb_slice.lef SLICE_LIB_SLOW=$(SLICE_VIEWS)/hcb_slice_slow.lib \
   SLICE_LIB_FAST=$(SLICE_VIEWS)/hcb_slice_fast.lib
 
 # the project's own checks of a finished layout, after the sign-off command
-own-checks: check-physical
+own-checks: check-physical check-scan check-xprop check-xprop-netlist
 
 check-floorplan: check-floorplan-slice check-floorplan-top
 
@@ -45,3 +62,40 @@ check-physical-top:
 	  $(OPENROAD) -no_splash -threads 2 -exit scripts/check_physical.tcl > $(CHECKS)/physical_kippen_hcb.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|N/A|PASSED|FAILED)' $(CHECKS)/physical_kippen_hcb.log || tail -5 $(CHECKS)/physical_kippen_hcb.log; \
 	  exit $$status
+
+# scan shift through every chain, the slice alone and the top with its slices
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice: $(CELL_MODELS)
+	@test -f $(SLICE_FINAL_NETLIST) || { echo "FAIL  scan: no netlist at $(SLICE_FINAL_NETLIST)"; exit 1; }
+	flops=$$(grep -cE '^\s*SDF[HL]x' $(SLICE_FINAL_NETLIST)); \
+	  $(call simulate_gates,scan_tb,-DSCAN_TOP=hcb_slice -DSCAN_CHAINS=4 $(CELL_MODELS) $(SLICE_FINAL_NETLIST) \
+	    $(MEMORY_MODELS) scripts/scan_tb.sv +flops=$$flops) > $(CHECKS)/scan_hcb_slice.log 2>&1; \
+	  status=$$?; grep -E '^SCAN' $(CHECKS)/scan_hcb_slice.log | tail -25; \
+	  grep -q '^SCAN PASS' $(CHECKS)/scan_hcb_slice.log && exit $$status; exit 1
+
+check-scan-top: $(CELL_MODELS)
+	@test -f $(SLICE_FINAL_NETLIST) || { echo "FAIL  scan: no netlist at $(SLICE_FINAL_NETLIST)"; exit 1; }
+	@test -f $(TOP_FINAL_NETLIST) || { echo "FAIL  scan: no netlist at $(TOP_FINAL_NETLIST)"; exit 1; }
+	slices=$$(grep -cE '^\s*hcb_slice\s' $(TOP_FINAL_NETLIST)); \
+	  flops=$$(( $$(grep -cE '^\s*SDF[HL]x' $(TOP_FINAL_NETLIST)) \
+	    + slices * $$(grep -cE '^\s*SDF[HL]x' $(SLICE_FINAL_NETLIST)) )); \
+	  $(call simulate_gates,scan_tb,-DSCAN_TOP=kippen_hcb -DSCAN_CHAINS=20 $(CELL_MODELS) $(SLICE_FINAL_NETLIST) \
+	    $(TOP_FINAL_NETLIST) $(MEMORY_MODELS) scripts/scan_tb.sv +flops=$$flops) > $(CHECKS)/scan_kippen_hcb.log 2>&1; \
+	  status=$$?; grep -E '^SCAN' $(CHECKS)/scan_kippen_hcb.log | tail -25; \
+	  grep -q '^SCAN PASS' $(CHECKS)/scan_kippen_hcb.log && exit $$status; exit 1
+
+# control outputs known after reset, from unknown registers, on the RTL and on the final netlists
+check-xprop: $(CELL_MODELS)
+	$(call simulate,xprop_tb,$(CHECKS)/cells/asap7_L.v $(MEMORY_MODELS) $(call design_files,design.json) \
+	  scripts/xprop_tb.sv) > $(CHECKS)/xprop_rtl.log 2>&1; \
+	  status=$$?; grep -E '^XPROP' $(CHECKS)/xprop_rtl.log | tail -25; \
+	  grep -q '^XPROP PASS' $(CHECKS)/xprop_rtl.log && exit $$status; exit 1
+
+check-xprop-netlist: $(CELL_MODELS)
+	@test -f $(SLICE_FINAL_NETLIST) || { echo "FAIL  xprop: no netlist at $(SLICE_FINAL_NETLIST)"; exit 1; }
+	@test -f $(TOP_FINAL_NETLIST) || { echo "FAIL  xprop: no netlist at $(TOP_FINAL_NETLIST)"; exit 1; }
+	$(call simulate_gates,xprop_tb,$(CELL_MODELS) $(SLICE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(MEMORY_MODELS) \
+	  scripts/xprop_tb.sv) > $(CHECKS)/xprop_netlist.log 2>&1; \
+	  status=$$?; grep -E '^XPROP' $(CHECKS)/xprop_netlist.log | tail -25; \
+	  grep -q '^XPROP PASS' $(CHECKS)/xprop_netlist.log && exit $$status; exit 1
