@@ -1,6 +1,6 @@
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top
 .PHONY: own-checks check-physical check-physical-slice check-physical-top
-.PHONY: check-scan check-scan-slice check-scan-top check-xprop check-xprop-netlist
+.PHONY: check-scan check-scan-slice check-scan-top check-xprop check-xprop-netlist latency-table
 
 -include tools/simulate.mk
 
@@ -99,3 +99,11 @@ check-xprop-netlist: $(CELL_MODELS)
 	  scripts/xprop_tb.sv) > $(CHECKS)/xprop_netlist.log 2>&1; \
 	  status=$$?; grep -E '^XPROP' $(CHECKS)/xprop_netlist.log | tail -25; \
 	  grep -q '^XPROP PASS' $(CHECKS)/xprop_netlist.log && exit $$status; exit 1
+
+# the write latency of every bank, from the testbench's latency run
+BENCH_LOG ?= $(BUILD)/bench/bench/run.test=latency.log
+
+latency-table:
+	commit=$$(git log -1 --format=%h -- rtl tb design.json designs); \
+	  git diff --quiet HEAD -- rtl tb design.json designs || commit=$$commit-modified; \
+	  tclsh scripts/latency_table.tcl '$(BENCH_LOG)' doc/write_latency.rst $$commit
