@@ -8,7 +8,7 @@ file mkdir $views
 set corner $::env(VIEW_CORNER)
 if {$corner eq "abstract"} {
   read_views ss
-  read_db $work/7_detail_place.odb
+  read_db $work/13_final.odb
   write_abstract_lef -bloat_occupied_layers $views/$design.lef.full
 
   # pin access
@@ -43,9 +43,13 @@ if {$corner eq "abstract"} {
   file delete $views/$design.lef.full
 } else {
   set skip_port_drivers 1
-  load_stage 7_detail_place $corner
-  set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
-  estimate_parasitics -placement
+  set ::clock_tree_built 1
   set name [dict get {ss slow ff fast tt typical} $corner]
+  read_views $corner
+  read_db $work/13_final.odb
+  source $platform/setRC.tcl
+  read_spef $work/final/${design}_$name.spef
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
   write_timing_model -library_name ${design}_$name -cell_name $design $views/${design}_$name.lib
 }

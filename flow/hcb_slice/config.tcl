@@ -18,6 +18,7 @@ set macro_libs [dict create \
 set bank_master fakeram_256x64
 set bank_orients {MY R0 MY R0}
 set banks_per_column 4
+set bank_gap 0.48
 set macro_halo 2.0
 
 # pins
@@ -32,3 +33,26 @@ set pin_access_depth 0.5
 set scan_chains 4
 set scan_edge north
 set place_density 0.65
+
+# timing modes, the first is the main one
+set modes {func shift}
+
+# clock tree
+# SLVT buffers keep the insertion delay under 250 ps, and the bank clock pins join the
+# register tree after it is built, each through a buffer of its own.
+set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tree_root BUFx24_ASAP7_75t_SL
+set tree_max_skew 30
+set tree_max_slew 50
+set tree_cluster_size 40
+set tree_cluster_diameter 40
+set tree_macro_masters [list $bank_master]
+set tree_macro_buffer BUFx6f_ASAP7_75t_SL
+
+# timing repair
+set hold_margin 5
+set setup_margin 0
+
+# global route
+set route_adjustment 0.25

@@ -33,6 +33,8 @@ set core_x1 [ord::dbu_to_microns [$core xMax]]
 set center [expr {($core_x0 + $core_x1) / 2.0}]
 
 # columns 1 and 4 stand flush with the outline, and 2 and 3 back to back at the center
+# Banks of a column stand bank_gap apart, ten M4 tracks, because the lowest output pin of a bank
+# lies one track above its edge and a wire into it would break the spacing to the bank below.
 set column_x [list $core_x0 \
   [expr {$center - $bank_width}] \
   $center \
@@ -44,7 +46,7 @@ foreach bank $banks {
   set half [expr {$index % 2}]
   set level_from_top [expr {$pair % $banks_per_column}]
   set column [expr {2 * $half + $pair / $banks_per_column}]
-  set y [expr {$core_y0 + ($banks_per_column - 1 - $level_from_top) * $bank_height}]
+  set y [expr {$core_y0 + ($banks_per_column - 1 - $level_from_top) * ($bank_height + $bank_gap)}]
   place_macro -macro_name $bank -location [list [lindex $column_x $column] $y] \
     -orientation [lindex $bank_orients $column]
   [$block findInst $bank] setPlacementStatus FIRM
