@@ -3,6 +3,8 @@ design = "designs/hcb_slice.json"
 
 [files]
 synth = "build/hcb_slice/synth/synth.v"
+def = "build/layout/hcb_slice/13_final.def"
+gds = "build/hcb_slice/views/hcb_slice.gds"
 
 [[mode]]
 name = "func"
