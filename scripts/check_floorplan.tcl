@@ -29,10 +29,13 @@ proc microns {value} {
   ord::dbu_to_microns $value
 }
 
-# utilization: cells, taps and macros over the core
+# utilization: cells, taps and macros over the core, without fill and decap
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set core [$block getCoreArea]

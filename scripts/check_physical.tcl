@@ -53,10 +53,13 @@ verdict [expr {$logic > 0 && $slvt <= $slvt_limit}] vt-mix \
   [format "%.1f%% SLVT of %d cells (LVT %d, RVT %d), limit %.0f%%" $slvt $logic \
      [dict get $counts L] [dict get $counts R] $slvt_limit]
 
-# utilization
+# utilization: cells, taps and macros over the core, without fill and decap
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set core [$block getCoreArea]
