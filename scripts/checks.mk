@@ -1,6 +1,7 @@
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top
 .PHONY: own-checks check-physical check-physical-slice check-physical-top
 .PHONY: check-scan check-scan-slice check-scan-top check-xprop check-xprop-netlist latency-table
+.PHONY: check-flat-timing check-clocks placed-exports
 
 -include tools/simulate.mk
 
@@ -11,6 +12,25 @@ SLICE_FINAL_DEF ?= $(LAYOUT)/hcb_slice/13_final.def
 TOP_FINAL_DEF ?= $(LAYOUT)/kippen_hcb/13_final.def
 SLICE_FINAL_NETLIST ?= $(LAYOUT)/hcb_slice/final/hcb_slice.v
 TOP_FINAL_NETLIST ?= $(LAYOUT)/kippen_hcb/final/kippen_hcb.v
+SLICE_SPEF_slow ?= $(LAYOUT)/hcb_slice/final/hcb_slice_slow.spef
+SLICE_SPEF_fast ?= $(LAYOUT)/hcb_slice/final/hcb_slice_fast.spef
+TOP_SPEF_slow ?= $(LAYOUT)/kippen_hcb/final/kippen_hcb_slow.spef
+TOP_SPEF_fast ?= $(LAYOUT)/kippen_hcb/final/kippen_hcb_fast.spef
+IDEAL_CLOCKS ?= 0
+
+# CHECK_STAGE=placed runs the checks on the placed layouts, with placement parasitics at both
+# corners and flat timing on ideal clocks, until the levels are routed
+ifeq ($(CHECK_STAGE),placed)
+SLICE_FINAL_DEF := $(LAYOUT)/hcb_slice/7_detail_place.def
+TOP_FINAL_DEF := $(LAYOUT)/kippen_hcb/7_detail_place.def
+SLICE_FINAL_NETLIST := $(CHECKS)/placed/hcb_slice.v
+TOP_FINAL_NETLIST := $(CHECKS)/placed/kippen_hcb.v
+SLICE_SPEF_slow := $(CHECKS)/placed/hcb_slice.spef
+SLICE_SPEF_fast := $(CHECKS)/placed/hcb_slice.spef
+TOP_SPEF_slow := $(CHECKS)/placed/kippen_hcb.spef
+TOP_SPEF_fast := $(CHECKS)/placed/kippen_hcb.spef
+IDEAL_CLOCKS := 1
+endif
 
 # memory models and the kit's cells, renamed for each threshold flavor
 # Flop outputs get 20 ps so that a chain shifts cleanly behind a clock tree of zero-delay buffers.
@@ -29,7 +49,7 @@ top_views_env = SLICE_LEF=$(SLICE_VIEWS)/hcb_slice.lef SLICE_LIB_SLOW=$(SLICE_VI
   SLICE_LIB_FAST=$(SLICE_VIEWS)/hcb_slice_fast.lib
 
 # the project's own checks of a finished layout, after the sign-off command
-own-checks: check-physical check-scan check-xprop check-xprop-netlist
+own-checks: check-physical check-scan check-xprop check-xprop-netlist latency-table check-flat-timing check-clocks
 
 check-floorplan: check-floorplan-slice check-floorplan-top
 
@@ -107,3 +127,37 @@ latency-table:
 	commit=$$(git log -1 --format=%h -- rtl tb design.json designs); \
 	  git diff --quiet HEAD -- rtl tb design.json designs || commit=$$commit-modified; \
 	  tclsh scripts/latency_table.tcl '$(BENCH_LOG)' doc/write_latency.rst $$commit
+
+# flat timing and the clock tree across both levels, in both modes at both corners
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+flat_env = TOP_NETLIST=$(TOP_FINAL_NETLIST) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) REPORTS=$(CHECKS)/flat
+flat_run = MODE=$(1) CORNER=$(2) TOP_SPEF=$(TOP_SPEF_$(2)) SLICE_SPEF=$(SLICE_SPEF_$(2)) $(4) $(flat_env) \
+  $(PNR) -exit scripts/$(3).tcl > $(CHECKS)/flat/$(3)_$(1)_$(2).log 2>&1 || status=1; \
+  grep -E '^(PASS|FAIL|OPEN|N/A|NOTE) ' $(CHECKS)/flat/$(3)_$(1)_$(2).log \
+  || { echo "FAIL  $(3) $(1)/$(2) did not run, see $(CHECKS)/flat/$(3)_$(1)_$(2).log"; status=1; };
+
+check-flat-timing:
+	@mkdir -p $(CHECKS)/flat
+	@status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_run,$(mode),$(corner),flat_timing,IDEAL_CLOCKS=$(IDEAL_CLOCKS)))) exit $$status
+
+check-clocks:
+	@mkdir -p $(CHECKS)/flat
+	@status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_run,$(mode),$(corner),flat_clocks))) exit $$status
+
+# netlists and placement parasitics of the placed layouts, for CHECK_STAGE=placed
+placed-exports: $(CHECKS)/placed/hcb_slice.v $(CHECKS)/placed/kippen_hcb.v
+
+$(CHECKS)/placed/hcb_slice.v: $(LAYOUT)/hcb_slice/7_detail_place.def scripts/export_placed.tcl
+	@mkdir -p $(@D)
+	LEVEL=hcb_slice PLACED_DEF=$< OUT_NETLIST=$@ OUT_SPEF=$(@D)/hcb_slice.spef \
+	  $(OPENROAD) -no_splash -threads 2 -exit scripts/export_placed.tcl > $(@D)/hcb_slice.log 2>&1 \
+	  || (tail -20 $(@D)/hcb_slice.log; exit 1)
+
+$(CHECKS)/placed/kippen_hcb.v: $(LAYOUT)/kippen_hcb/7_detail_place.def scripts/export_placed.tcl
+	@mkdir -p $(@D)
+	LEVEL=kippen_hcb PLACED_DEF=$< OUT_NETLIST=$@ OUT_SPEF=$(@D)/kippen_hcb.spef $(top_views_env) \
+	  $(OPENROAD) -no_splash -threads 2 -exit scripts/export_placed.tcl > $(@D)/kippen_hcb.log 2>&1 \
+	  || (tail -20 $(@D)/kippen_hcb.log; exit 1)

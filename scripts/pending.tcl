@@ -1,0 +1,13 @@
+# the first row of the pending list whose key covers an item of the project's own checks
+proc pending_row {item} {
+  set file [open signoff/pending]
+  set rows [split [read $file] \n]
+  close $file
+  foreach row $rows {
+    set key [lindex [split [string trim $row]] 0]
+    if {$key ne "" && ![string match *:* $key] && ([string match $key $item] || [string match $key/* $item])} {
+      return $row
+    }
+  }
+  return ""
+}
