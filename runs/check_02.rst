@@ -2,7 +2,7 @@ check-02: floorplan check on orientation, pin sides and layers
 ==============================================================
 
 ``scripts/check_floorplan.tcl`` had been seen to fail on keep-outs and scan
-chains only (check-01). Three faults were written by hand into a copy of the
+chains only (check-01). Three faults were written into a copy of the
 placed ``7_detail_place.def`` of each level (slice-06 and top-06), one for
 each of the other items, and the check was run on the copies:
 

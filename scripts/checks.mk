@@ -30,6 +30,7 @@ SLICE_SPEF_fast := $(CHECKS)/placed/hcb_slice.spef
 TOP_SPEF_slow := $(CHECKS)/placed/kippen_hcb.spef
 TOP_SPEF_fast := $(CHECKS)/placed/kippen_hcb.spef
 IDEAL_CLOCKS := 1
+check-scan-slice check-scan-top check-xprop-netlist check-flat-timing check-clocks: placed-exports
 endif
 
 # memory models and the kit's cells, renamed for each threshold flavor
