@@ -57,13 +57,13 @@ check-floorplan: check-floorplan-slice check-floorplan-top
 # the placed layout against the floorplan and scan targets
 check-floorplan-slice: $(LAYOUT)/hcb_slice/7_detail_place.odb
 	LEVEL=hcb_slice CHECK_DEF=$(LAYOUT)/hcb_slice/7_detail_place.def \
-	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT)/hcb_slice/check_floorplan.log 2>&1; \
+	  $(OPENROAD) -no_splash -threads 2 -exit scripts/check_floorplan.tcl > $(LAYOUT)/hcb_slice/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|PASSED|FAILED)' $(LAYOUT)/hcb_slice/check_floorplan.log || tail -5 $(LAYOUT)/hcb_slice/check_floorplan.log; \
 	  exit $$status
 
 check-floorplan-top: $(LAYOUT)/kippen_hcb/7_detail_place.odb
 	LEVEL=kippen_hcb CHECK_DEF=$(LAYOUT)/kippen_hcb/7_detail_place.def $(top_views_env) \
-	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT)/kippen_hcb/check_floorplan.log 2>&1; \
+	  $(OPENROAD) -no_splash -threads 2 -exit scripts/check_floorplan.tcl > $(LAYOUT)/kippen_hcb/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|PASSED|FAILED)' $(LAYOUT)/kippen_hcb/check_floorplan.log || tail -5 $(LAYOUT)/kippen_hcb/check_floorplan.log; \
 	  exit $$status
 
@@ -134,7 +134,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 flat_env = TOP_NETLIST=$(TOP_FINAL_NETLIST) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) REPORTS=$(CHECKS)/flat
 flat_run = MODE=$(1) CORNER=$(2) TOP_SPEF=$(TOP_SPEF_$(2)) SLICE_SPEF=$(SLICE_SPEF_$(2)) $(4) $(flat_env) \
-  $(PNR) -exit scripts/$(3).tcl > $(CHECKS)/flat/$(3)_$(1)_$(2).log 2>&1 || status=1; \
+  $(PNR) -threads 2 -exit scripts/$(3).tcl > $(CHECKS)/flat/$(3)_$(1)_$(2).log 2>&1 || status=1; \
   grep -E '^(PASS|FAIL|OPEN|N/A|NOTE) ' $(CHECKS)/flat/$(3)_$(1)_$(2).log \
   || { echo "FAIL  $(3) $(1)/$(2) did not run, see $(CHECKS)/flat/$(3)_$(1)_$(2).log"; status=1; };
 
