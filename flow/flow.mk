@@ -141,6 +141,15 @@ $(LAYOUT)/hcb_slice/reports/%_summary.txt: $(LAYOUT)/hcb_slice/%.key flow/route_
 	  || (tail -20 $(LAYOUT)/hcb_slice/$*_report.log; exit 1)
 	@cat $@
 
+# the routed slice with its two top layers
+$(LAYOUT)/hcb_slice/reports/layout.png: $(LAYOUT)/hcb_slice/13_final.key scripts/picture.tcl | $(LAYOUT)/hcb_slice/13_final.odb
+	PICTURE_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(picture_lefs_hcb_slice)" PICTURE_LAYERS="M5 M6" \
+	PICTURE_DEF=$(LAYOUT)/hcb_slice/13_final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(LAYOUT)/hcb_slice/picture_final.log 2>&1 \
+	  || (tail -20 $(LAYOUT)/hcb_slice/picture_final.log; exit 1)
+	convert $@ -resize 800x -colors 64 $(LAYOUT)/hcb_slice/reports/layout_small.png
+
 # targets by level and stage
 $(foreach stage,$(STAGES),$(eval .PHONY: slice-$(call stage_name,$(stage)) top-$(call stage_name,$(stage))))
 $(foreach stage,$(STAGES),$(eval slice-$(call stage_name,$(stage)): $(LAYOUT)/hcb_slice/$(stage).odb))
@@ -149,5 +158,5 @@ $(foreach stage,$(STAGES),$(eval top-$(call stage_name,$(stage)): $(LAYOUT)/kipp
 slice-views: $(SLICE_VIEW_FILES) $(SLICE_VIEWS)/hcb_slice.gds $(SLICE_HANDOFF)
 slice-layout: $(LAYOUT)/hcb_slice/reports/layout_summary.txt $(LAYOUT)/hcb_slice/reports/placement.png
 slice-route: $(LAYOUT)/hcb_slice/reports/11_detail_route_summary.txt
-slice-final: $(LAYOUT)/hcb_slice/reports/13_final_summary.txt slice-views
+slice-final: $(LAYOUT)/hcb_slice/reports/13_final_summary.txt $(LAYOUT)/hcb_slice/reports/layout.png slice-views
 top-layout: $(LAYOUT)/kippen_hcb/reports/layout_summary.txt $(LAYOUT)/kippen_hcb/reports/placement.png

@@ -51,6 +51,7 @@ set tree_macro_masters [list $bank_master]
 set tree_macro_buffer BUFx6f_ASAP7_75t_SL
 
 # timing repair
+set port_buffer BUFx2_ASAP7_75t_L
 set hold_margin 5
 set setup_margin 0
 
