@@ -7,7 +7,9 @@ reads the top's parasitics and, with ``read_spef -path``, the slice's
 parasitics for each slice instance. It then reads the top's constraints of
 the mode with the tree built and clocks propagated, and reports setup and
 hold WNS, TNS and the count of failing endpoints in modes ``func`` and
-``shift`` at the slow and the fast corner. Negative slack fails unless the
+``shift`` at the slow and the fast corner. It also fails when a driver of
+either level has no parasitics or only part of them, which is what a slice
+SPEF whose names missed the instance path would give. Negative slack fails unless the
 pending list has a row whose key (``flat-timing``, or
 ``flat-timing/CHECK/MODE/CORNER`` with ``*`` allowed) covers the item.
 
@@ -59,6 +61,11 @@ are not flat sign-off figures.
      - -10.1
      - -5,189
 
+The parasitics item failed in every session: 2,448 drivers had no
+parasitics, among them every clock gate output and tie cell, which the
+placement estimate leaves out, and 24,220 drivers of the slices were only
+partly annotated by the placement parasitics.
+
 The worst setup path in ``func`` is the top's own, from
 ``u_address.pass_segment[0]`` to a clock gate, as in top-06 (-718.8 ps
 there). Hold is before any hold repair. In ``shift`` the two setup failures
@@ -90,7 +97,5 @@ Not checked
 No routed top exists, so neither script has run on extracted parasitics of
 both levels or on a built tree at the top. The slice's first routed netlist
 and its extracted parasitics were also read with the placed top. There, 2
-nets of the slice with 2,779 loads were not joined to their drivers by
-resistors, and 1,177 nets had no parasitics (2,390 with the placed slice).
-The scripts do not count unannotated nets, so a final SPEF that fits its
-netlist badly would not fail them.
+drivers were only partly annotated and 1,177 nets of the placed top had no
+parasitics (2,390 with the placed slice).

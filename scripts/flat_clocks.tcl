@@ -5,18 +5,6 @@ source [file dirname [info script]]/pending.tcl
 set latency_limit 646.0
 set skew_limit 120.0
 
-set failures 0
-proc verdict {item pass detail} {
-  if {$pass} {
-    puts [format "PASS  %-26s %s" $item $detail]
-  } elseif {[pending_row $item] ne ""} {
-    puts [format "OPEN  %-26s %s" $item $detail]
-  } else {
-    puts [format "FAIL  %-26s %s" $item $detail]
-    incr ::failures
-  }
-}
-
 # a built tree leaves the clock port with a few root loads
 set root_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports clk]]]]
 verdict flat-clocks/tree/$item_suffix [expr {$root_loads <= 8}] "the clock port drives $root_loads pins"
@@ -60,7 +48,7 @@ set limit ""
 regexp -line {^set_max_transition\s+-clock_path\s+([0-9.eE+-]+)} [read $file] -> limit
 close $file
 if {$limit eq ""} {
-  puts [format "N/A   %-26s %s" flat-clocks/slew/$item_suffix "the constraints set no clock-path slew limit"]
+  puts [format "N/A   %-28s %s" flat-clocks/slew/$item_suffix "the constraints set no clock-path slew limit"]
 } else {
   set worst 0.0
   set worst_name ""

@@ -11,3 +11,16 @@ proc pending_row {item} {
   }
   return ""
 }
+
+# an item's verdict: a miss that the pending list covers stays open
+set failures 0
+proc verdict {item pass detail} {
+  if {$pass} {
+    puts [format "PASS  %-28s %s" $item $detail]
+  } elseif {[pending_row $item] ne ""} {
+    puts [format "OPEN  %-28s %s" $item $detail]
+  } else {
+    puts [format "FAIL  %-28s %s" $item $detail]
+    incr ::failures
+  }
+}
