@@ -55,9 +55,13 @@ checked on the netlist of that run's ``13_final`` stage.
    * - reset, placed netlists of both levels
      - the same, pass
      - 10 s
+   * - reset, routed slice in the placed top
+     - the same, pass
+     - 10 s
 
 The chain lengths equal those that the floorplan check traces in the
-netlist. The ready delay of 276 cycles is the 272 cycles of bank clearing
+netlist. The routed slice has its clock tree, so its scan run also shows
+that a chain shifts cleanly behind the tree's buffers. The ready delay of 276 cycles is the 272 cycles of bank clearing
 and the reset stages.
 
 Bad inputs
