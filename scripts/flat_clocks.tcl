@@ -39,6 +39,13 @@ verdict flat-clocks/latency/$item_suffix [expr {$latest <= $latency_limit}] \
 verdict flat-clocks/skew/$item_suffix [expr {$skew <= $skew_limit}] \
   [format "%.1f ps, earliest %.1f ps at %s, limit %.0f ps" $skew $earliest $first_name $skew_limit]
 
+# arrival at each slice clock pin, which the plan budgets apart from the slices' own trees
+set arrivals {}
+foreach instance $slices {
+  lappend arrivals [format "%s %.1f" $instance [get_property [get_pins $instance/clk] arrival_max_rise]]
+}
+puts "NOTE  slice clock pins in ps: [join $arrivals {, }]"
+
 # clock-path slew, where the constraints limit it
 set written [file join $::env(REPORTS) constraints_$mode\_$corner.sdc]
 file mkdir $::env(REPORTS)
