@@ -21,7 +21,8 @@ the early and late derates does not count as skew. It fails while the clock
 port drives more than 8 pins, since there is then no tree to judge. Where
 the constraints set ``set_max_transition -clock_path``, the slew at every
 pin of the clock nets (buffers, gates and clock pins) must be within it at
-each corner and mode. Each session takes about 30 s.
+each corner and mode. The arrival at each slice clock pin is printed as
+well. Each session takes about 30 s.
 
 Results on the placed layouts
 -----------------------------
