@@ -86,6 +86,10 @@ module scan_tb;
           $display("SCAN FAIL chain %0d: scan_out %s after %0d cycles", chain,
                    length[chain] == 0 ? "known before any shift" : "still unknown", cycle);
           errors++;
+        end else if (checked[chain] < CHECKED_BITS) begin
+          $display("SCAN FAIL chain %0d: %0d flops, only %0d bits compared", chain, length[chain],
+                   checked[chain]);
+          errors++;
         end else begin
           $display("SCAN chain %0d: %0d flops, %0d bits compared", chain, length[chain], checked[chain]);
           total += length[chain];
