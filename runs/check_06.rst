@@ -72,7 +72,8 @@ The worst setup path in ``func`` is the top's own, from
 there). Hold is before any hold repair. In ``shift`` the two setup failures
 are the recovery checks of the reset synchronizer: ``rst_n`` reaches it
 through 26 buffers in 727 ps, against the bound of 678.2 ps that the reset
-constraint sets in both modes.
+constraint sets in both modes. The same two checks fail in ``func``, behind
+the larger misses there.
 
 The clock check failed at every corner and mode, as it must before the
 tree: the clock port drives 8,559 pins, the latest of 103,528 sinks sees the
