@@ -10,6 +10,7 @@ ci test:
 	bash scripts/ci_steps.sh
 
 -include tools/tools.mk
+-include tools/equiv.mk
 -include model/model.mk
 -include flow/flow.mk
 -include scripts/checks.mk
