@@ -116,7 +116,8 @@ fixed write latency. ``hcb_address`` keeps the compressed index of every row,
 skips the filler range, wraps at Ncb and chooses the write kind.
 ``hcb_align`` packs each row into 8-LLR words with a lane mask and maps each
 word to its slice, bank and row. It keeps a row's open word until the row
-moves past it, so most words are sent once and whole.
+moves past it, where the rule under Combining allows, so most words are sent
+once and whole.
 
 A word is written without reading it (a plain write) only when it is whole
 and E is at most Ncb minus the filler count, so that no position is visited
@@ -133,11 +134,16 @@ The order of updates, the saturation after each one and the worked example
 are given in the Kippen-HCB interface, section Combining. The hardware keeps
 that order as follows:
 
-- ``hcb_align`` sends the words of a beat in row order, and sends a row's
-  open word, partial, before any other row's update of the same word. Two
-  rows can update one position only when E exceeds Ncb minus the filler
-  count. Without this rule a word held open across a beat could then land
-  after an update that follows it in the required order.
+- ``hcb_align`` sends the words of a beat in row order. A row's last word
+  in a beat is often partial, and it is kept open to take the next beat's
+  lanes only when no other update of its positions can come first. That
+  holds when the codeblock visits no position twice (E at most Ncb minus
+  the filler count), or when no two rows start within one beat's reach of
+  each other on the circular buffer: 39, 23, 19 or 15 positions ahead for
+  Qm = 2, 4, 6 or 8, or up to 9 positions behind. The engine of
+  ``hcb_ingress`` decides this once for each codeblock from the rows' start
+  positions. In every other case each partial word leaves in its own beat
+  as a read-modify-write.
 - ``hcb_crossbar`` never lets a word pass an older word for the same bank.
 - Two updates of one word in flight in a bank are merged by forwarding the
   first one's result into the second one's add, which gives the same value as
