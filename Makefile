@@ -19,5 +19,9 @@ ci test:
 bench:
 	signoff run signoff/kippen_hcb.toml --only design,bench --out $(BUILD)/bench
 
+# full rebuild to GDS, the sign-off command at both levels and the project's own checks
+signoff:
+	bash scripts/signoff_steps.sh
+
 clean:
 	rm -rf $(BUILD)/*
