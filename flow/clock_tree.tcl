@@ -17,9 +17,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers -max_skew $tree_max_skew \
-  -max_slew $tree_max_slew -sink_clustering_size $tree_cluster_size \
-  -sink_clustering_max_diameter $tree_cluster_diameter
+# The bounds on skew and register slew are options of the tree builder at hand, so a hook gives them.
+source [file dirname [info script]]/../tools/clock_tree.tcl
+clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers -sink_clustering_size $tree_cluster_size \
+  -sink_clustering_max_diameter $tree_cluster_diameter {*}[tree_bound_options $tree_max_skew $tree_max_slew]
 
 # macros on the register tree
 # Each macro clock pin gets a buffer of its own, fed from a point of the tree ahead of every

@@ -1,10 +1,10 @@
 source [file dirname [info script]]/common.tcl
-load_stage 12_fill
+load_stage 13_fill
 set final $work/final
 file mkdir $final
 
 # the database goes out ahead of extraction, which drops the router's patches
-save_stage 13_final
+save_stage 14_final
 write_verilog -remove_cells {FILLER* TAPCELL*} $final/$design.v
 write_verilog -include_pwr_gnd -remove_cells {FILLER* TAPCELL*} $final/${design}_power.v
 

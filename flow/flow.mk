@@ -10,7 +10,7 @@ SLICE_VIEW_FILES := $(SLICE_VIEWS)/hcb_slice.lef $(SLICE_VIEWS)/hcb_slice_slow.l
   $(SLICE_VIEWS)/hcb_slice_typical.lib
 
 STAGES := 1_floorplan 2_power 3_taps 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place \
-  8_clock_tree 9_tree_repair 10_global_route 11_detail_route 12_fill 13_final
+  8_clock_tree 9_tree_repair 10_global_route 11_detail_route 12_eco 13_fill 14_final
 previous_2_power := 1_floorplan
 previous_3_taps := 2_power
 previous_4_scan_swap := 3_taps
@@ -21,8 +21,9 @@ previous_8_clock_tree := 7_detail_place
 previous_9_tree_repair := 8_clock_tree
 previous_10_global_route := 9_tree_repair
 previous_11_detail_route := 10_global_route
-previous_12_fill := 11_detail_route
-previous_13_final := 12_fill
+previous_12_eco := 11_detail_route
+previous_13_fill := 12_eco
+previous_14_final := 13_fill
 stage_name = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
 
 .PHONY: layout slice-layout top-layout slice-views slice-route slice-final
@@ -45,6 +46,7 @@ flow_env_kippen_hcb = LEVEL=kippen_hcb WORK=$(LAYOUT)/kippen_hcb THREADS=$(FLOW_
 # inputs besides the scripts, by level and stage
 inputs_hcb_slice_1_floorplan := $(SLICE_NETLIST)
 inputs_hcb_slice_5_global_place := $(wildcard constraints/hcb_slice/*.sdc)
+inputs_hcb_slice_8_clock_tree := tools/clock_tree.tcl
 inputs_hcb_slice_report := $(wildcard constraints/hcb_slice/*.sdc)
 inputs_kippen_hcb_1_floorplan := $(TOP_NETLIST) $(SLICE_VIEWS)/hcb_slice.lef
 inputs_kippen_hcb_5_global_place := $(wildcard constraints/kippen_hcb/*.sdc) $(SLICE_VIEW_FILES)
@@ -105,23 +107,23 @@ $(eval $(call level_rules,kippen_hcb))
 
 # the slice's abstract and timing views for the top, one corner a session, from the final layout
 $(LAYOUT)/hcb_slice/views.key: flow/views.tcl flow/common.tcl flow/hcb_slice/config.tcl \
-  $(wildcard constraints/hcb_slice/*.sdc) $(LAYOUT)/hcb_slice/13_final.key FORCE
+  $(wildcard constraints/hcb_slice/*.sdc) $(LAYOUT)/hcb_slice/14_final.key FORCE
 	$(content_key)
 
-$(SLICE_VIEWS)/hcb_slice.lef: $(LAYOUT)/hcb_slice/views.key | $(LAYOUT)/hcb_slice/13_final.odb
+$(SLICE_VIEWS)/hcb_slice.lef: $(LAYOUT)/hcb_slice/views.key | $(LAYOUT)/hcb_slice/14_final.odb
 	$(flow_env_hcb_slice) VIEWS=$(SLICE_VIEWS) VIEW_CORNER=abstract $(PNR) -exit flow/views.tcl \
 	  > $(LAYOUT)/hcb_slice/views_abstract.log 2>&1 || (tail -20 $(LAYOUT)/hcb_slice/views_abstract.log; exit 1)
 
-$(SLICE_VIEWS)/hcb_slice_%.lib: $(LAYOUT)/hcb_slice/views.key | $(LAYOUT)/hcb_slice/13_final.odb
+$(SLICE_VIEWS)/hcb_slice_%.lib: $(LAYOUT)/hcb_slice/views.key | $(LAYOUT)/hcb_slice/14_final.odb
 	$(flow_env_hcb_slice) VIEWS=$(SLICE_VIEWS) VIEW_CORNER=$(if $(filter slow,$*),ss,$(if $(filter typical,$*),tt,ff)) $(PNR) -exit flow/views.tcl \
 	  > $(LAYOUT)/hcb_slice/views_$*.log 2>&1 || (tail -20 $(LAYOUT)/hcb_slice/views_$*.log; exit 1)
 
 # GDS, the cells' layouts merged into the final DEF by KLayout; the banks have no layout
 SLICE_FINAL := $(LAYOUT)/hcb_slice/final
-$(SLICE_VIEWS)/hcb_slice.gds: $(LAYOUT)/hcb_slice/13_final.key | $(LAYOUT)/hcb_slice/13_final.odb
+$(SLICE_VIEWS)/hcb_slice.gds: $(LAYOUT)/hcb_slice/14_final.key | $(LAYOUT)/hcb_slice/14_final.odb
 	@mkdir -p $(@D)
 	sed 's|<lef-files>.*</lef-files>||' $(PLATFORM_DIR)/KLayout/asap7.lyt > $(SLICE_FINAL)/asap7.lyt
-	DESIGN=hcb_slice KLAYOUT_TECH=$(SLICE_FINAL)/asap7.lyt GDS_DEF=$(LAYOUT)/hcb_slice/13_final.def \
+	DESIGN=hcb_slice KLAYOUT_TECH=$(SLICE_FINAL)/asap7.lyt GDS_DEF=$(LAYOUT)/hcb_slice/14_final.def \
 	  GDS_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	    $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeram_256x64.lef" \
 	  GDS_CELLS="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
@@ -131,7 +133,7 @@ $(SLICE_VIEWS)/hcb_slice.gds: $(LAYOUT)/hcb_slice/13_final.key | $(LAYOUT)/hcb_s
 # netlist, parasitics and constraints as the final stage wrote them
 SLICE_HANDOFF := $(SLICE_VIEWS)/hcb_slice.v $(SLICE_VIEWS)/hcb_slice_func.sdc $(SLICE_VIEWS)/hcb_slice_shift.sdc \
   $(foreach corner,slow typical fast,$(SLICE_VIEWS)/hcb_slice_$(corner).spef)
-$(SLICE_HANDOFF): $(SLICE_VIEWS)/%: $(LAYOUT)/hcb_slice/13_final.key | $(LAYOUT)/hcb_slice/13_final.odb
+$(SLICE_HANDOFF): $(SLICE_VIEWS)/%: $(LAYOUT)/hcb_slice/14_final.key | $(LAYOUT)/hcb_slice/14_final.odb
 	@mkdir -p $(@D)
 	cp $(SLICE_FINAL)/$* $@
 
@@ -142,10 +144,10 @@ $(LAYOUT)/hcb_slice/reports/%_summary.txt: $(LAYOUT)/hcb_slice/%.key flow/route_
 	@cat $@
 
 # the routed slice with its two top layers
-$(LAYOUT)/hcb_slice/reports/layout.png: $(LAYOUT)/hcb_slice/13_final.key scripts/picture.tcl | $(LAYOUT)/hcb_slice/13_final.odb
+$(LAYOUT)/hcb_slice/reports/layout.png: $(LAYOUT)/hcb_slice/14_final.key scripts/picture.tcl | $(LAYOUT)/hcb_slice/14_final.odb
 	PICTURE_LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(picture_lefs_hcb_slice)" PICTURE_LAYERS="M5 M6" \
-	PICTURE_DEF=$(LAYOUT)/hcb_slice/13_final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(LAYOUT)/hcb_slice/14_final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(LAYOUT)/hcb_slice/picture_final.log 2>&1 \
 	  || (tail -20 $(LAYOUT)/hcb_slice/picture_final.log; exit 1)
 	convert $@ -resize 800x -colors 64 $(LAYOUT)/hcb_slice/reports/layout_small.png
@@ -158,5 +160,5 @@ $(foreach stage,$(STAGES),$(eval top-$(call stage_name,$(stage)): $(LAYOUT)/kipp
 slice-views: $(SLICE_VIEW_FILES) $(SLICE_VIEWS)/hcb_slice.gds $(SLICE_HANDOFF)
 slice-layout: $(LAYOUT)/hcb_slice/reports/layout_summary.txt $(LAYOUT)/hcb_slice/reports/placement.png
 slice-route: $(LAYOUT)/hcb_slice/reports/11_detail_route_summary.txt
-slice-final: $(LAYOUT)/hcb_slice/reports/13_final_summary.txt $(LAYOUT)/hcb_slice/reports/layout.png slice-views
+slice-final: $(LAYOUT)/hcb_slice/reports/14_final_summary.txt $(LAYOUT)/hcb_slice/reports/layout.png slice-views
 top-layout: $(LAYOUT)/kippen_hcb/reports/layout_summary.txt $(LAYOUT)/kippen_hcb/reports/placement.png

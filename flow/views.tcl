@@ -8,7 +8,7 @@ file mkdir $views
 set corner $::env(VIEW_CORNER)
 if {$corner eq "abstract"} {
   read_views ss
-  read_db $work/13_final.odb
+  read_db $work/14_final.odb
   write_abstract_lef -bloat_occupied_layers $views/$design.lef.full
 
   # pin access
@@ -46,7 +46,7 @@ if {$corner eq "abstract"} {
   set ::clock_tree_built 1
   set name [dict get {ss slow ff fast tt typical} $corner]
   read_views $corner
-  read_db $work/13_final.odb
+  read_db $work/14_final.odb
   source $platform/setRC.tcl
   read_spef $work/final/${design}_$name.spef
   read_sdc $::env(SDC)

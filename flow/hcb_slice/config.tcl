@@ -53,6 +53,7 @@ set tree_macro_buffer BUFx6f_ASAP7_75t_SL
 # timing repair
 set port_buffer BUFx2_ASAP7_75t_L
 set hold_margin 5
+set eco_hold_margin 5
 set setup_margin 0
 
 # global route
