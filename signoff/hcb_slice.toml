@@ -3,7 +3,7 @@ design = "designs/hcb_slice.json"
 
 [files]
 synth = "build/hcb_slice/synth/synth.v"
-def = "build/layout/hcb_slice/13_final.def"
+def = "build/layout/hcb_slice/14_final.def"
 gds = "build/hcb_slice/views/hcb_slice.gds"
 
 [[mode]]
@@ -13,6 +13,13 @@ sdc = ["constraints/hcb_slice/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/hcb_slice/shift.sdc"]
+
+# scan is added by the layout, so the synthesized netlist and the RTL have none of it
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the clock gates' test enable are added by the layout"
 
 # slice ports are registered on both sides: the top takes 40% of the period
 # up to a slice input and 60% from a slice output
