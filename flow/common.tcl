@@ -45,30 +45,6 @@ proc load_stage {name {corner ss}} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
 }
 
-# plain instance names
-# Synthesis names registers after their RTL signal with a suffix such as $_DFF_P_, and its own
-# clock gates clockgate$_N. Extraction writes the dollar escaped, and the sign-off timer then
-# finds no such instance in the SPEF and leaves every net at these registers without
-# parasitics, so the suffix is dropped and any other dollar becomes an underscore.
-proc plain_names {} {
-  set block [ord::get_db_block]
-  set renamed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string first "\$" $name] < 0} {
-      continue
-    }
-    regsub {\$_[A-Z0-9]+_[A-Z0-9]*_?$} $name {} plain
-    set plain [string map {$_ _ $ _} $plain]
-    if {[$block findInst $plain] ne "NULL"} {
-      error "cannot rename $name: $plain exists"
-    }
-    $inst rename $plain
-    incr renamed
-  }
-  puts "plain names: $renamed instances renamed"
-}
-
 proc save_stage {name} {
   write_db $::work/$name.odb
   write_def $::work/$name.def

@@ -137,6 +137,10 @@ $(SLICE_HANDOFF): $(SLICE_VIEWS)/%: $(LAYOUT)/hcb_slice/14_final.key | $(LAYOUT)
 	@mkdir -p $(@D)
 	cp $(SLICE_FINAL)/$* $@
 
+# the final DEF with instance names escaped as OpenROAD keeps them, for the sign-off command
+$(SLICE_FINAL)/hcb_slice.def: $(LAYOUT)/hcb_slice/14_final.key flow/openroad_def.py | $(LAYOUT)/hcb_slice/14_final.odb
+	$(PYTHON) flow/openroad_def.py $(LAYOUT)/hcb_slice/14_final.def $@
+
 # routed timing in every mode and corner on extracted parasitics, clocks and router markers
 $(LAYOUT)/hcb_slice/reports/%_summary.txt: $(LAYOUT)/hcb_slice/%.key flow/route_report.tcl | $(LAYOUT)/hcb_slice/%.odb
 	$(flow_env_hcb_slice) STAGE=$* $(PNR) -exit flow/route_report.tcl > $(LAYOUT)/hcb_slice/$*_report.log 2>&1 \
@@ -160,5 +164,6 @@ $(foreach stage,$(STAGES),$(eval top-$(call stage_name,$(stage)): $(LAYOUT)/kipp
 slice-views: $(SLICE_VIEW_FILES) $(SLICE_VIEWS)/hcb_slice.gds $(SLICE_HANDOFF)
 slice-layout: $(LAYOUT)/hcb_slice/reports/layout_summary.txt $(LAYOUT)/hcb_slice/reports/placement.png
 slice-route: $(LAYOUT)/hcb_slice/reports/11_detail_route_summary.txt
-slice-final: $(LAYOUT)/hcb_slice/reports/14_final_summary.txt $(LAYOUT)/hcb_slice/reports/layout.png slice-views
+slice-final: $(LAYOUT)/hcb_slice/reports/14_final_summary.txt $(LAYOUT)/hcb_slice/reports/layout.png \
+  $(SLICE_FINAL)/hcb_slice.def slice-views
 top-layout: $(LAYOUT)/kippen_hcb/reports/layout_summary.txt $(LAYOUT)/kippen_hcb/reports/placement.png

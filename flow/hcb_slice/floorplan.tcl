@@ -3,7 +3,6 @@ source [file dirname [info script]]/../common.tcl
 read_views ss
 read_verilog $::env(NETLIST)
 link_design $design
-plain_names
 
 initialize_floorplan -die_area $die_area -core_area $die_area -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
