@@ -3,7 +3,7 @@ design = "designs/hcb_slice.json"
 
 [files]
 synth = "build/hcb_slice/synth/synth.v"
-def = "build/layout/hcb_slice/14_final.def"
+def = "build/layout/hcb_slice/final/hcb_slice.def"
 gds = "build/hcb_slice/views/hcb_slice.gds"
 
 [[mode]]
