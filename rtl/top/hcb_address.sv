@@ -454,6 +454,18 @@ module hcb_address
     end
   end
 
+  // the word fields are copied inverted, so that both registers are read through the flip-flop's
+  // inverted output without an inverter
+  logic [BANK_BITS-1:0] pass_bank_n [WORDS];
+  logic [ROW_BITS-1:0]  pass_row_n [WORDS];
+  logic [WORD_LLRS-1:0] pass_mask_n [WORDS];
+
+  for (genvar index = 0; index < WORDS; index++) begin : g_pass
+    assign pass_bank[index*BANK_BITS +: BANK_BITS] = ~pass_bank_n[index];
+    assign pass_row[index*ROW_BITS +: ROW_BITS] = ~pass_row_n[index];
+    assign pass_mask[index*WORD_LLRS +: WORD_LLRS] = ~pass_mask_n[index];
+  end
+
   always_ff @(posedge clk) begin
     if (advance & a_valid) begin
       b_last_pass <= last_pass;
@@ -473,9 +485,9 @@ module hcb_address
         pass_words[index] <= a_word_valid[index];
         pass_slice[index*2 +: 2] <= a_slice[index];
         pass_rank[index*5 +: 5] <= rank_next[index];
-        pass_bank[index*BANK_BITS +: BANK_BITS] <= a_bank[index];
-        pass_row[index*ROW_BITS +: ROW_BITS] <= a_row[index];
-        pass_mask[index*WORD_LLRS +: WORD_LLRS] <= a_mask[index];
+        pass_bank_n[index] <= ~a_bank[index];
+        pass_row_n[index] <= ~a_row[index];
+        pass_mask_n[index] <= ~a_mask[index];
         pass_plain[index] <= a_plain & (a_mask[index] == '1);
       end
       for (int slice = 0; slice < SLICES; slice++) begin

@@ -263,18 +263,33 @@ module hcb_crossbar
       end
     end
 
+    // the pin words are held inverted, because the kit's flip-flops have only an inverted output
+    // and the entries read into them through that output; the pins then need no inverter either
+    logic [BANK_BITS-1:0] pin_bank_n [LANES];
+    logic [ROW_BITS-1:0]  pin_row_n [LANES];
+    logic [WORD_BITS-1:0] pin_data_n [LANES];
+    logic [WORD_LLRS-1:0] pin_mask_n [LANES];
+    logic                 pin_plain_n [LANES];
+
     always_ff @(posedge clk) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        int port;
-        port = slice * WRITE_PORTS + lane;
         if (send[lane] & !head_marker[lane]) begin
-          slice_write_bank[port*BANK_BITS +: BANK_BITS] <= head_bank[lane];
-          slice_write_row[port*ROW_BITS +: ROW_BITS] <= entry_row[lane][lane_read[lane]];
-          slice_write_data[port*WORD_BITS +: WORD_BITS] <= entry_data[lane][lane_read[lane]];
-          slice_write_mask[port*WORD_LLRS +: WORD_LLRS] <= entry_mask[lane][lane_read[lane]];
-          slice_write_plain[port] <= entry_plain[lane][lane_read[lane]];
+          pin_bank_n[lane] <= ~head_bank[lane];
+          pin_row_n[lane] <= ~entry_row[lane][lane_read[lane]];
+          pin_data_n[lane] <= ~entry_data[lane][lane_read[lane]];
+          pin_mask_n[lane] <= ~entry_mask[lane][lane_read[lane]];
+          pin_plain_n[lane] <= ~entry_plain[lane][lane_read[lane]];
         end
       end
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_pin
+      localparam int PORT = slice * WRITE_PORTS + lane;
+      assign slice_write_bank[PORT*BANK_BITS +: BANK_BITS] = ~pin_bank_n[lane];
+      assign slice_write_row[PORT*ROW_BITS +: ROW_BITS] = ~pin_row_n[lane];
+      assign slice_write_data[PORT*WORD_BITS +: WORD_BITS] = ~pin_data_n[lane];
+      assign slice_write_mask[PORT*WORD_LLRS +: WORD_LLRS] = ~pin_mask_n[lane];
+      assign slice_write_plain[PORT] = ~pin_plain_n[lane];
     end
 
   end

@@ -84,13 +84,19 @@ module hcb_deinterleave
     end
   end
 
+  // row streams are held inverted: the split reads the delay register through the flip-flop's
+  // inverted output, and the aligner then reads these through theirs, so neither needs an inverter
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
     if (unit_used(unit)) begin : g_used
+      logic [WORD_BITS-1:0] row_data_n;
+
       always_ff @(posedge clk) begin
         if (rows_load) begin
-          row_data[unit*WORD_BITS +: WORD_BITS] <= split[unit*WORD_BITS +: WORD_BITS];
+          row_data_n <= ~split[unit*WORD_BITS +: WORD_BITS];
         end
       end
+
+      assign row_data[unit*WORD_BITS +: WORD_BITS] = ~row_data_n;
     end else begin : g_empty
       assign row_data[unit*WORD_BITS +: WORD_BITS] = '0;
     end
