@@ -395,10 +395,11 @@ module hcb_address
     end
   end
 
-  // rank of each word among the words of its slice, and the marker behind them
+  // rank of each word among the words of its slice, and of the entry that carries the marker
   logic [4:0] rank_next [WORDS];
   logic [4:0] slice_total [SLICES];
   logic [2:0] last_pass;
+  logic [4:0] marker_rank [SLICES];
 
   always_comb begin
     for (int index = 0; index < WORDS; index++) begin
@@ -417,12 +418,12 @@ module hcb_address
       end
       slice_total[slice] = count;
     end
+    // the marker rides with the slice's last word, or takes an entry alone in a slice without words
     last_pass = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      logic [4:0] entries;
-      entries = slice_total[slice] + 5'(a_marker);
-      if ((entries != '0) && (3'((entries - 5'd1) >> 2) > last_pass)) begin
-        last_pass = 3'((entries - 5'd1) >> 2);
+      marker_rank[slice] = (slice_total[slice] != '0) ? slice_total[slice] - 5'd1 : 5'd0;
+      if (((slice_total[slice] != '0) | a_marker) && (3'(marker_rank[slice] >> 2) > last_pass)) begin
+        last_pass = 3'(marker_rank[slice] >> 2);
       end
     end
   end
@@ -491,7 +492,7 @@ module hcb_address
         pass_plain[index] <= a_plain & (a_mask[index] == '1);
       end
       for (int slice = 0; slice < SLICES; slice++) begin
-        pass_marker_rank[slice*5 +: 5] <= slice_total[slice];
+        pass_marker_rank[slice*5 +: 5] <= marker_rank[slice];
       end
     end
   end

@@ -66,6 +66,7 @@ module hcb_crossbar
     // four lanes of two entries; entry n of the slice goes to lane n mod 4, so the oldest
     // four entries are the four lane heads, starting at lane head
     logic [1:0]             count [LANES];
+    logic                   entry_word [LANES][DEPTH];
     logic                   entry_marker [LANES][DEPTH];
     logic [BANK_BITS-1:0]   entry_bank [LANES][DEPTH];
     logic [ROW_BITS-1:0]    entry_row [LANES][DEPTH];
@@ -78,6 +79,7 @@ module hcb_crossbar
 
     // lane writes of this pass: rank r goes to lane tail + r
     logic [LANES-1:0]     lane_write;
+    logic                 lane_word [LANES];
     logic                 lane_marker [LANES];
     logic [BANK_BITS-1:0] lane_bank [LANES];
     logic [ROW_BITS-1:0]  lane_row [LANES];
@@ -91,7 +93,7 @@ module hcb_crossbar
       for (int lane = 0; lane < LANES; lane++) begin
         logic [1:0] offset;
         offset = 2'(lane) - tail;
-        lane_write[lane] = 1'b0;
+        lane_word[lane] = 1'b0;
         lane_marker[lane] = 1'b0;
         lane_bank[lane] = '0;
         lane_row[lane] = '0;
@@ -103,7 +105,7 @@ module hcb_crossbar
           rank = pass_rank[index*5 +: 5];
           if (pass_words[index] && pass_slice[index*2 +: 2] == 2'(slice) && rank[4:2] == pass_number
               && rank[1:0] == offset) begin
-            lane_write[lane] = 1'b1;
+            lane_word[lane] = 1'b1;
             lane_bank[lane] = lane_bank[lane] | pass_bank[index*BANK_BITS +: BANK_BITS];
             lane_row[lane] = lane_row[lane] | pass_row[index*ROW_BITS +: ROW_BITS];
             lane_data[lane] = lane_data[lane] | pass_data[index*WORD_BITS +: WORD_BITS];
@@ -111,11 +113,11 @@ module hcb_crossbar
             lane_plain[lane] = lane_plain[lane] | pass_plain[index];
           end
         end
+        // the marker goes with the slice's last word of the codeblock, or alone in an entry of its own
         if (pass_marker && pass_marker_rank[slice*5+2 +: 3] == pass_number && pass_marker_rank[slice*5 +: 2] == offset) begin
-          lane_write[lane] = 1'b1;
           lane_marker[lane] = 1'b1;
         end
-        lane_write[lane] = lane_write[lane] & write_enable;
+        lane_write[lane] = (lane_word[lane] | lane_marker[lane]) & write_enable;
         writes = writes + 3'(lane_write[lane]);
       end
     end
@@ -129,7 +131,7 @@ module hcb_crossbar
 
     // send the oldest entries in order, each against a credit of its bank and no two to one bank;
     // every order that head can give is decided in parallel from pairwise bank checks
-    logic                 head_marker [LANES];
+    logic [LANES-1:0]     head_marker;
     logic [BANK_BITS-1:0] head_bank [LANES];
     logic [LANES-1:0] head_ready;
     logic [LANES-1:0] head_word;
@@ -140,7 +142,6 @@ module hcb_crossbar
         credit_ok[bank] = credit[bank] != '0;
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        head_word[lane] = !head_marker[lane];
         head_ready[lane] = (count[lane] != 2'd0) & (head_marker[lane] ? &credit_ok : credit_ok[head_bank[lane]]);
       end
       for (int lane = 0; lane < LANES; lane++) begin
@@ -160,7 +161,7 @@ module hcb_crossbar
           for (int earlier = 0; earlier <= position; earlier++) begin
             go = go & head_ready[(start + earlier) % LANES];
             if (earlier < position) begin
-              go = go & head_word[(start + earlier) % LANES];
+              go = go & !head_marker[(start + earlier) % LANES];
               for (int later = earlier + 1; later <= position; later++) begin
                 go = go & !clash[(start + earlier) % LANES][(start + later) % LANES];
               end
@@ -233,6 +234,7 @@ module hcb_crossbar
     always_ff @(posedge clk) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_write[lane]) begin
+          entry_word[lane][lane_written[lane]] <= lane_word[lane];
           entry_marker[lane][lane_written[lane]] <= lane_marker[lane];
           entry_bank[lane][lane_written[lane]] <= lane_bank[lane];
           entry_row[lane][lane_written[lane]] <= lane_row[lane];
@@ -245,6 +247,7 @@ module hcb_crossbar
 
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
+        head_word[lane] = entry_word[lane][lane_read[lane]];
         head_marker[lane] = entry_marker[lane][lane_read[lane]];
         head_bank[lane] = entry_bank[lane][lane_read[lane]];
       end
@@ -257,7 +260,7 @@ module hcb_crossbar
         slice_marker_valid[slice] <= 1'b0;
       end else begin
         for (int lane = 0; lane < LANES; lane++) begin
-          slice_write_valid[slice*WRITE_PORTS + lane] <= send[lane] & !head_marker[lane];
+          slice_write_valid[slice*WRITE_PORTS + lane] <= send[lane] & head_word[lane];
         end
         slice_marker_valid[slice] <= send_marker;
       end
@@ -273,7 +276,7 @@ module hcb_crossbar
 
     always_ff @(posedge clk) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (send[lane] & !head_marker[lane]) begin
+        if (send[lane] & head_word[lane]) begin
           pin_bank_n[lane] <= ~head_bank[lane];
           pin_row_n[lane] <= ~entry_row[lane][lane_read[lane]];
           pin_data_n[lane] <= ~entry_data[lane][lane_read[lane]];
