@@ -108,7 +108,8 @@ module hcb_address
   logic                         pass_more;
   logic [2:0]                   stop_row;
   logic [6:0]                   seg_start [ROWS];
-  logic [6:0]                   seg_length [ROWS];
+  logic [6:0]                   seg_first [ROWS];
+  logic [6:0]                   seg_after [ROWS];
   logic [2:0]                   seg_rotate [ROWS];
   logic [WORD_ADDRESS_BITS-1:0] seg_word [ROWS];
   logic [1:0]                   group_hash_low [ROWS];
@@ -182,7 +183,6 @@ module hcb_address
           position = beat_row_position[row*RING_BITS +: RING_BITS];
         end
       endcase
-      seg_length[row] = finish - seg_start[row];
 
       // virtual position of the row's first llr, so that llr i sits at lane (i + rotate) mod 8
       start_position = position - RING_BITS'(seg_start[row]);
@@ -196,10 +196,13 @@ module hcb_address
       group_pair_high[row] = group_pair(group_next);
       group_row_low[row] = group_row(group);
       group_row_high[row] = group_row(group_next);
-      last_index = seg_start[row] + seg_length[row] - 7'd1 + 7'(seg_rotate[row]);
+      // lanes of the row's words, counted from lane 0 of its first word
+      seg_first[row] = seg_start[row] + 7'(seg_rotate[row]);
+      seg_after[row] = finish + 7'(seg_rotate[row]);
+      last_index = seg_after[row] - 7'd1;
       row_last_anchor[row] = last_index[6:3];
 
-      row_holds[row] = row_active[row] & (row_segment[row] + 2'd1 == segments) & (seg_length[row] != 7'd0)
+      row_holds[row] = row_active[row] & (row_segment[row] + 2'd1 == segments) & (finish != seg_start[row])
                        & !beat_row_last[row] & !beat_end & !beat_row_stop[row] & beat_hold
                        & (last_index[2:0] != 3'd7);
     end
@@ -225,8 +228,6 @@ module hcb_address
       held_mask_next[row] = '0;
       merge_next[row] = (row_segment[row] == 2'd0) & held_valid[row] & !beat_first & row_active[row];
       for (int anchor = 0; anchor < ANCHORS; anchor++) begin
-        logic [9:0]           low;
-        logic [9:0]           high;
         logic [3:0]           word_low;
         logic                 carry;
         logic [WORD_LLRS-1:0] mask;
@@ -236,10 +237,8 @@ module hcb_address
         pair_bank[row][anchor] = '0;
         pair_row[row][anchor] = '0;
         if (anchor < anchors_of_row(row)) begin
-          low = 10'(seg_start[row]) + 10'(seg_rotate[row]) - 10'(8 * anchor);
-          high = low + 10'(seg_length[row]);
           for (int lane = 0; lane < WORD_LLRS; lane++) begin
-            mask[lane] = ($signed(10'(lane)) >= $signed(low)) & ($signed(10'(lane)) < $signed(high));
+            mask[lane] = (7'(8 * anchor + lane) >= seg_first[row]) & (7'(8 * anchor + lane) < seg_after[row]);
             if ((anchor == 0) & merge_next[row] & (3'(lane) < seg_rotate[row])) begin
               mask[lane] = mask[lane] | held_mask[row][lane];
             end
