@@ -69,10 +69,10 @@ module hcb_crossbar
     logic                   entry_word [LANES][DEPTH];
     logic                   entry_marker [LANES][DEPTH];
     logic [BANK_BITS-1:0]   entry_bank [LANES][DEPTH];
-    logic [ROW_BITS-1:0]    entry_row [LANES][DEPTH];
-    logic [WORD_BITS-1:0]   entry_data [LANES][DEPTH];
-    logic [WORD_LLRS-1:0]   entry_mask [LANES][DEPTH];
-    logic                   entry_plain [LANES][DEPTH];
+    logic [ROW_BITS-1:0]    entry_row_n [LANES][DEPTH];
+    logic [WORD_BITS-1:0]   entry_data_n [LANES][DEPTH];
+    logic [WORD_LLRS-1:0]   entry_mask_n [LANES][DEPTH];
+    logic                   entry_plain_n [LANES][DEPTH];
     logic [1:0]             head;
     logic [1:0]             tail;
     logic [CREDIT_BITS-1:0] credit [BANKS_PER_SLICE];
@@ -230,17 +230,19 @@ module hcb_crossbar
 
     assign slice_full[slice] = |lane_full;
 
-    // two entries per lane with a read and a write pointer
+    // two entries per lane with a read and a write pointer; the word fields of the entries and
+    // the pins are held inverted, because the kit's flip-flops have only an inverted output, so
+    // the read selects through that output and the pins need no inverter
     always_ff @(posedge clk) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_write[lane]) begin
           entry_word[lane][lane_written[lane]] <= lane_word[lane];
           entry_marker[lane][lane_written[lane]] <= lane_marker[lane];
           entry_bank[lane][lane_written[lane]] <= lane_bank[lane];
-          entry_row[lane][lane_written[lane]] <= lane_row[lane];
-          entry_data[lane][lane_written[lane]] <= lane_data[lane];
-          entry_mask[lane][lane_written[lane]] <= lane_mask[lane];
-          entry_plain[lane][lane_written[lane]] <= lane_plain[lane];
+          entry_row_n[lane][lane_written[lane]] <= ~lane_row[lane];
+          entry_data_n[lane][lane_written[lane]] <= ~lane_data[lane];
+          entry_mask_n[lane][lane_written[lane]] <= ~lane_mask[lane];
+          entry_plain_n[lane][lane_written[lane]] <= ~lane_plain[lane];
         end
       end
     end
@@ -266,8 +268,6 @@ module hcb_crossbar
       end
     end
 
-    // the pin words are held inverted, because the kit's flip-flops have only an inverted output
-    // and the entries read into them through that output; the pins then need no inverter either
     logic [BANK_BITS-1:0] pin_bank_n [LANES];
     logic [ROW_BITS-1:0]  pin_row_n [LANES];
     logic [WORD_BITS-1:0] pin_data_n [LANES];
@@ -278,10 +278,10 @@ module hcb_crossbar
       for (int lane = 0; lane < LANES; lane++) begin
         if (send[lane] & head_word[lane]) begin
           pin_bank_n[lane] <= ~head_bank[lane];
-          pin_row_n[lane] <= ~entry_row[lane][lane_read[lane]];
-          pin_data_n[lane] <= ~entry_data[lane][lane_read[lane]];
-          pin_mask_n[lane] <= ~entry_mask[lane][lane_read[lane]];
-          pin_plain_n[lane] <= ~entry_plain[lane][lane_read[lane]];
+          pin_row_n[lane] <= entry_row_n[lane][lane_read[lane]];
+          pin_data_n[lane] <= entry_data_n[lane][lane_read[lane]];
+          pin_mask_n[lane] <= entry_mask_n[lane][lane_read[lane]];
+          pin_plain_n[lane] <= entry_plain_n[lane][lane_read[lane]];
         end
       end
     end
