@@ -56,37 +56,51 @@ module hcb_align
   // open words carried to the next beat; lane 7 is never open
   logic [WORD_BITS-1:0] held [ROWS];
 
-  // rotate each unit so that slot j lands on lane (j + rotate) mod 8
-  logic [WORD_BITS-1:0] rotated [UNITS];
+  // shift the llrs of every unit up by its rotation, in steps of 1, 2 and 4 lanes, taking the llrs
+  // that move in from the unit below; a row's first unit gets the open word of its row below its
+  // rotation instead, so what moves in there from another row is never used
+  localparam int SLOTS = UNITS * WORD_LLRS;
+
+  logic [LLR_BITS-1:0] shift_in [SLOTS];
+  logic [LLR_BITS-1:0] shift_one [SLOTS];
+  logic [LLR_BITS-1:0] shift_two [SLOTS];
+  logic [LLR_BITS-1:0] shifted [SLOTS];
 
   always_comb begin
-    for (int unit = 0; unit < UNITS; unit++) begin
-      for (int lane = 0; lane < WORD_LLRS; lane++) begin
-        logic [2:0] source;
-        source = 3'(lane) - unit_rotate[unit*3 +: 3];
-        rotated[unit][lane*LLR_BITS +: LLR_BITS] = row_data[(unit*WORD_LLRS + int'(source))*LLR_BITS +: LLR_BITS];
-      end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      shift_in[slot] = row_data[slot*LLR_BITS +: LLR_BITS];
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [2:0] rotate;
+      rotate = unit_rotate[(slot / WORD_LLRS)*3 +: 3];
+      shift_one[slot] = (rotate[0] && slot >= 1) ? shift_in[(slot >= 1) ? slot - 1 : 0] : shift_in[slot];
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [2:0] rotate;
+      rotate = unit_rotate[(slot / WORD_LLRS)*3 +: 3];
+      shift_two[slot] = (rotate[1] && slot >= 2) ? shift_one[(slot >= 2) ? slot - 2 : 0] : shift_one[slot];
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [2:0] rotate;
+      rotate = unit_rotate[(slot / WORD_LLRS)*3 +: 3];
+      shifted[slot] = (rotate[2] && slot >= 4) ? shift_two[(slot >= 4) ? slot - 4 : 0] : shift_two[slot];
     end
   end
 
-  // upper lanes from the own unit, lower lanes from the unit before or the open word of the row
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
       for (int lane = 0; lane < WORD_LLRS; lane++) begin
-        logic [LLR_BITS-1:0] lower;
-        lower = '0;
-        if (unit_first(unit, align_qm)) begin
+        logic [LLR_BITS-1:0] value;
+        value = shifted[unit*WORD_LLRS + lane];
+        if (unit_first(unit, align_qm) && (3'(lane) < unit_rotate[unit*3 +: 3])) begin
+          value = '0;
           for (int row = 0; row < ROWS; row++) begin
             if (unit_row(unit, align_qm) == row && row_merge[row]) begin
-              lower = held[row][lane*LLR_BITS +: LLR_BITS];
+              value = held[row][lane*LLR_BITS +: LLR_BITS];
             end
           end
-        end else begin
-          lower = rotated[(unit > 0) ? unit - 1 : 0][lane*LLR_BITS +: LLR_BITS];
         end
-        pass_data[(unit*WORD_LLRS + lane)*LLR_BITS +: LLR_BITS] = (3'(lane) >= unit_rotate[unit*3 +: 3])
-                                                                  ? rotated[unit][lane*LLR_BITS +: LLR_BITS]
-                                                                  : lower;
+        pass_data[(unit*WORD_LLRS + lane)*LLR_BITS +: LLR_BITS] = value;
       end
     end
   end
