@@ -216,8 +216,11 @@ module hcb_crossbar
           lane_written[lane] <= lane_written[lane] ^ lane_write[lane];
         end
         for (int bank = 0; bank < BANKS_PER_SLICE; bank++) begin
-          credit[bank] <= credit[bank] - CREDIT_BITS'(bank_sent[bank])
-                          + CREDIT_BITS'(credit_return[slice*BANKS_PER_SLICE + bank]);
+          if (bank_sent[bank] & !credit_return[slice*BANKS_PER_SLICE + bank]) begin
+            credit[bank] <= credit[bank] - CREDIT_BITS'(1);
+          end else if (!bank_sent[bank] & credit_return[slice*BANKS_PER_SLICE + bank]) begin
+            credit[bank] <= credit[bank] + CREDIT_BITS'(1);
+          end
         end
       end
     end
