@@ -108,7 +108,8 @@ module hcb_address
   logic                         pass_more;
   logic [2:0]                   stop_row;
   logic [6:0]                   seg_start [ROWS];
-  logic [6:0]                   seg_length [ROWS];
+  logic [6:0]                   seg_first [ROWS];
+  logic [6:0]                   seg_after [ROWS];
   logic [2:0]                   seg_rotate [ROWS];
   logic [WORD_ADDRESS_BITS-1:0] seg_word [ROWS];
   logic [1:0]                   group_hash_low [ROWS];
@@ -182,7 +183,6 @@ module hcb_address
           position = beat_row_position[row*RING_BITS +: RING_BITS];
         end
       endcase
-      seg_length[row] = finish - seg_start[row];
 
       // virtual position of the row's first llr, so that llr i sits at lane (i + rotate) mod 8
       start_position = position - RING_BITS'(seg_start[row]);
@@ -196,10 +196,13 @@ module hcb_address
       group_pair_high[row] = group_pair(group_next);
       group_row_low[row] = group_row(group);
       group_row_high[row] = group_row(group_next);
-      last_index = seg_start[row] + seg_length[row] - 7'd1 + 7'(seg_rotate[row]);
+      // lanes of the row's words, counted from lane 0 of its first word
+      seg_first[row] = seg_start[row] + 7'(seg_rotate[row]);
+      seg_after[row] = finish + 7'(seg_rotate[row]);
+      last_index = seg_after[row] - 7'd1;
       row_last_anchor[row] = last_index[6:3];
 
-      row_holds[row] = row_active[row] & (row_segment[row] + 2'd1 == segments) & (seg_length[row] != 7'd0)
+      row_holds[row] = row_active[row] & (row_segment[row] + 2'd1 == segments) & (finish != seg_start[row])
                        & !beat_row_last[row] & !beat_end & !beat_row_stop[row] & beat_hold
                        & (last_index[2:0] != 3'd7);
     end
@@ -225,8 +228,6 @@ module hcb_address
       held_mask_next[row] = '0;
       merge_next[row] = (row_segment[row] == 2'd0) & held_valid[row] & !beat_first & row_active[row];
       for (int anchor = 0; anchor < ANCHORS; anchor++) begin
-        logic [9:0]           low;
-        logic [9:0]           high;
         logic [3:0]           word_low;
         logic                 carry;
         logic [WORD_LLRS-1:0] mask;
@@ -236,10 +237,8 @@ module hcb_address
         pair_bank[row][anchor] = '0;
         pair_row[row][anchor] = '0;
         if (anchor < anchors_of_row(row)) begin
-          low = 10'(seg_start[row]) + 10'(seg_rotate[row]) - 10'(8 * anchor);
-          high = low + 10'(seg_length[row]);
           for (int lane = 0; lane < WORD_LLRS; lane++) begin
-            mask[lane] = ($signed(10'(lane)) >= $signed(low)) & ($signed(10'(lane)) < $signed(high));
+            mask[lane] = (7'(8 * anchor + lane) >= seg_first[row]) & (7'(8 * anchor + lane) < seg_after[row]);
             if ((anchor == 0) & merge_next[row] & (3'(lane) < seg_rotate[row])) begin
               mask[lane] = mask[lane] | held_mask[row][lane];
             end
@@ -395,10 +394,11 @@ module hcb_address
     end
   end
 
-  // rank of each word among the words of its slice, and the marker behind them
+  // rank of each word among the words of its slice, and of the entry that carries the marker
   logic [4:0] rank_next [WORDS];
   logic [4:0] slice_total [SLICES];
   logic [2:0] last_pass;
+  logic [4:0] marker_rank [SLICES];
 
   always_comb begin
     for (int index = 0; index < WORDS; index++) begin
@@ -417,12 +417,12 @@ module hcb_address
       end
       slice_total[slice] = count;
     end
+    // the marker rides with the slice's last word, or takes an entry alone in a slice without words
     last_pass = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      logic [4:0] entries;
-      entries = slice_total[slice] + 5'(a_marker);
-      if ((entries != '0) && (3'((entries - 5'd1) >> 2) > last_pass)) begin
-        last_pass = 3'((entries - 5'd1) >> 2);
+      marker_rank[slice] = (slice_total[slice] != '0) ? slice_total[slice] - 5'd1 : 5'd0;
+      if (((slice_total[slice] != '0) | a_marker) && (3'(marker_rank[slice] >> 2) > last_pass)) begin
+        last_pass = 3'(marker_rank[slice] >> 2);
       end
     end
   end
@@ -454,6 +454,18 @@ module hcb_address
     end
   end
 
+  // the word fields are copied inverted, so that both registers are read through the flip-flop's
+  // inverted output without an inverter
+  logic [BANK_BITS-1:0] pass_bank_n [WORDS];
+  logic [ROW_BITS-1:0]  pass_row_n [WORDS];
+  logic [WORD_LLRS-1:0] pass_mask_n [WORDS];
+
+  for (genvar index = 0; index < WORDS; index++) begin : g_pass
+    assign pass_bank[index*BANK_BITS +: BANK_BITS] = ~pass_bank_n[index];
+    assign pass_row[index*ROW_BITS +: ROW_BITS] = ~pass_row_n[index];
+    assign pass_mask[index*WORD_LLRS +: WORD_LLRS] = ~pass_mask_n[index];
+  end
+
   always_ff @(posedge clk) begin
     if (advance & a_valid) begin
       b_last_pass <= last_pass;
@@ -473,13 +485,13 @@ module hcb_address
         pass_words[index] <= a_word_valid[index];
         pass_slice[index*2 +: 2] <= a_slice[index];
         pass_rank[index*5 +: 5] <= rank_next[index];
-        pass_bank[index*BANK_BITS +: BANK_BITS] <= a_bank[index];
-        pass_row[index*ROW_BITS +: ROW_BITS] <= a_row[index];
-        pass_mask[index*WORD_LLRS +: WORD_LLRS] <= a_mask[index];
+        pass_bank_n[index] <= ~a_bank[index];
+        pass_row_n[index] <= ~a_row[index];
+        pass_mask_n[index] <= ~a_mask[index];
         pass_plain[index] <= a_plain & (a_mask[index] == '1);
       end
       for (int slice = 0; slice < SLICES; slice++) begin
-        pass_marker_rank[slice*5 +: 5] <= slice_total[slice];
+        pass_marker_rank[slice*5 +: 5] <= marker_rank[slice];
       end
     end
   end
