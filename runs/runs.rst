@@ -10,6 +10,12 @@ routing, so no router DRC count exists yet. Area is the standard-cell area
 (taps included), with the utilization of cells and macros over the core in
 parentheses.
 
+From slice-07 on, slice runs go through detailed routing. Their WNS and TNS
+are then those of the flow's own extraction of the routed layout at SS in
+mode ``func``, hold is the worst of SS and FF, overflow counts tracks over
+the router's real capacity, and DRC is the router's marker count. The
+sign-off command's own figures are in each run's record.
+
 The top has no synthesized netlist yet. Its runs use a stand-in netlist with
 the top's ports, the four ``fakeram7_256x256`` macros, the two-stage reset
 synchronizer and 4,871 flops, which is kept out of the repository. Its
@@ -89,6 +95,26 @@ its figures are marked so.
      - not routed
      - 9,358 (58.3%)
      - ff6e62c
+   * - `slice-07 <slice_07.rst>`_
+     - ``hcb_slice``
+     - final
+     - +22.1
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - (61.4%)
+     - 0bce0f9
+   * - `slice-08 <slice_07.rst>`_
+     - ``hcb_slice``
+     - final
+     - +18.6
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 10,292 (61.3%)
+     - e30a0b4
    * - `top-01 <top_01.rst>`_
      - ``kippen_hcb``
      - detailed placement
@@ -169,6 +195,8 @@ its figures are marked so.
      - 
      - 
      - a423753, ba1bf2e, 9249a0c
+
+The routed slice of slice-09: `hcb_slice_layout.png <hcb_slice_layout.png>`_.
 
 Placement pictures of the latest runs: `slice-06 <hcb_slice_placement.png>`_
 and `top-06 <kippen_hcb_placement.png>`_.
