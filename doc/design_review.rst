@@ -4,7 +4,9 @@ Kippen-HCB design review
 Reviewers who had no part in the plan, and who were given only the
 requirements and the plan, worked concrete cases through it and reported
 each fault with its failing case. Findings R1 to R17 came from the first
-review and R18 to R23 from a second review of the revised plan. The Kippen-HCB
+review and R18 to R23 from a second review of the revised plan. R24 and R25
+came later, from the latency run and from a regression of the reworked write
+datapath, and have not been through a review of their own. The Kippen-HCB
 specification and the Kippen-HCB interface were fixed for every finding. Runs
 named ``+test=...`` are runs of the testbench, and the models are in
 ``model/``.
@@ -192,3 +194,26 @@ named ``+test=...`` are runs of the testbench, and the models are in
        after each. The crossbar keeps per-bank order, bank forwarding acts as
        sequential updates, and the reference model follows the same order.
      - ``+test=formats`` (+100, +100, -100, 0 gives 27)
+   * - R24
+     - The early-decode chain assumes that the words of a codeblock's last
+       beat wait for nothing. A last beat can send up to 3, 4, 8, 12 or 16
+       words to one slice for Qm = 1, 2, 4, 6 or 8, which take up to 4
+       passes of four ports, and words for one bank leave one per cycle.
+       In ``+test=latency`` four multi-beat codeblocks sent alone leave 21
+       or 22 cycles after their last beat, not 20.
+     - minor
+     - None in hardware, since a slice has four word ports. Without such
+       waits the latency is 20, and each cycle that the last word of the
+       last beat waits is added to it. The requirements bound it at 23
+       without contention.
+     - ``+test=latency``, which still expects 20 for every codeblock and
+       fails (listed as open)
+   * - R25
+     - Qm = 2, E = 2,006, Ncb = 1,000, k0 = 5: a partial word held open
+       across a beat lands after another row's later update of the same
+       position, against the required order.
+     - serious
+     - A partial word is held open only when the codeblock has no repeats
+       or no two rows start within one beat's reach of each other, as the
+       specification, section Combining, states.
+     - not yet in the testbench (listed as open)

@@ -419,9 +419,12 @@ queue entry, port or bank cycle. A codeblock of a single word, sent when no
 other traffic is in flight, never waits. The early-decode latency counts from the edge that accepts a
 codeblock's last LLR beat to the edge that transfers its first beat on
 ``m_dec``. It is exactly 20 cycles when no other traffic is in flight,
-``m_dec_tready`` is high, and the codeblock has no prior or the last beat of
+``m_dec_tready`` is high, the codeblock has no prior or the last beat of
 its prior packet was transferred no later than the codeblock's last LLR
-beat.
+beat, and no word of the last LLR beat waits for a port or a bank cycle.
+Each cycle that the last word of that beat waits adds one cycle. Such a
+wait arises when the beat sends more than four words to one slice or two
+words to one bank.
 
 Reset
 -----
