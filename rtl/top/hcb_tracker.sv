@@ -79,13 +79,8 @@ module hcb_tracker
   localparam int PARAM_BITS = 2 * RANGE_BITS + GROUP_BITS + 3 * POS_BITS + 1;
   localparam int ENTRY_BITS = 2 + ID_BITS + 1 + PARAM_BITS;
 
-  // ingress holds the header fields until the cycle after the grant, when the entry is written
+  // ingress holds the header fields until the cycle after the grant
   logic                   pending;
-  logic [POS_BITS:0]      filler_end;
-
-  always_ff @(posedge clk) begin
-    filler_end <= (POS_BITS+1)'(header_filler_start) + (POS_BITS+1)'(header_filler_count);
-  end
 
   // grant
   logic                   candidate;
@@ -151,15 +146,25 @@ module hcb_tracker
   // entry store
   logic [INDEX_BITS:0]    tail;
   logic [INDEX_BITS:0]    take;
+  logic [POS_BITS:0]      filler_end;
   logic [PARAM_BITS-1:0]  params_in;
   logic [PARAM_BITS-1:0]  entry_params;
   logic [ENTRY_BITS-1:0]  entry_in;
   logic [ENTRY_BITS-1:0]  entry_store [TRACKER_ENTRIES];
   logic [ENTRY_BITS-1:0]  entry_out;
 
-  // a status read keeps its snapshot where a codeblock keeps its range
-  assign params_in = needs_ring ? {header_first, header_groups, grant_base, header_filler_start, filler_end, header_ncb} : PARAM_BITS'(snapshot_data);
-  assign entry_in = {header_kind, header_id, header_prior, params_in};
+  // The entry is formed in a register at the grant and copied into its slot in the next cycle, so
+  // the header fields and the kind decode do not drive all 32 slots directly. A status read keeps
+  // its snapshot where a codeblock keeps its range.
+  assign filler_end = (POS_BITS+1)'(header_filler_start) + (POS_BITS+1)'(header_filler_count);
+  assign params_in = needs_ring ? {header_first, header_groups, ring_base, header_filler_start, filler_end, header_ncb}
+                                : PARAM_BITS'(snapshot_data);
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      entry_in <= {header_kind, header_id, header_prior, params_in};
+    end
+  end
 
   for (genvar index = 0; index < TRACKER_ENTRIES; index++) begin : g_entry
     logic                   entry_clk;
