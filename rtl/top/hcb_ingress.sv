@@ -156,7 +156,9 @@ module hcb_ingress
   logic r0_ends;
   logic r0_closes;
 
-  assign consume = r0_valid & !pipe_hold & !end_pending;
+  // Only llr beats and injected ends go down the datapath, so a header or a dropped beat is taken
+  // while the datapath holds, and a header is checked during the last passes of the codeblock before it.
+  assign consume = r0_valid & !end_pending & (!pipe_hold | (frame_state != FRAME_DATA));
   assign header_take = consume & r0_user;
   assign beat_take = consume & !r0_user & (frame_state == FRAME_DATA);
   assign drop_start = consume & !r0_user & (frame_state == FRAME_IDLE);
@@ -199,8 +201,9 @@ module hcb_ingress
   logic [17:0]            h1_read_end_filler;
   logic [RANGE_BITS:0]    h1_range_end;
   logic [15:0]            h1_ncb_groups_end;
-  logic [23:0]            h1_product_low;
-  logic [23:0]            h1_product_high;
+  logic [POS_BITS+1:0]    h1_nc3;
+  logic [15:0]            h1_product_low;
+  logic [7:0]             h1_product_high;
 
   logic [1:0]  e_mod3;
   logic        qm_valid;
@@ -249,7 +252,7 @@ module hcb_ingress
     endcase
   end
 
-  // L = E / 6 as E / 2 times 0xAAAB, split over two cycles
+  // L = E / 6 as E / 2 times 0xAAAB, the inverse of 3 modulo 2^16, split over two cycles
   assign e_half = field_e[E_BITS-1:1];
 
   always_ff @(posedge clk) begin
@@ -283,6 +286,7 @@ module hcb_ingress
       h1_e_ok <= (field_e != 32'd0) & (field_e <= 32'(E_MAX));
       h1_e_multiple <= e_multiple;
       h1_nc <= field_ncb[POS_BITS-1:0] - field_f[POS_BITS-1:0];
+      h1_nc3 <= 3 * ((POS_BITS+2)'(field_ncb[POS_BITS-1:0]) - (POS_BITS+2)'(field_f[POS_BITS-1:0]));
       h1_f_fits <= field_f[POS_BITS-1:0] <= field_ncb[POS_BITS-1:0];
       h1_c0 <= (field_k0[POS_BITS-1:0] < field_fs[POS_BITS-1:0]) ? field_k0[POS_BITS-1:0]
                                                                   : field_k0[POS_BITS-1:0] - field_f[POS_BITS-1:0];
@@ -296,8 +300,8 @@ module hcb_ingress
       end
       h1_range_end <= {1'b0, field_first[RANGE_BITS-1:0]} + {1'b0, field_groups[RANGE_BITS-1:0]};
       h1_ncb_groups_end <= (16'(field_ncb[POS_BITS-1:0]) + 16'd63) >> 6;
-      h1_product_low <= 24'(e_half) * 24'h0000AB;
-      h1_product_high <= 24'(e_half) * 24'h0000AA;
+      h1_product_low <= 16'(e_half * 16'h00AB);
+      h1_product_high <= 8'(e_half[7:0] * 8'hAA);
     end
   end
 
@@ -389,13 +393,13 @@ module hcb_ingress
   logic                   cb_filler_break;
   logic                   cb_plain;
   logic [POS_BITS:0]      cb_nc_fs;
-  logic [E_BITS-1:0]      cb_l;
   logic [POS_BITS+1:0]    cb_nc3;
   logic [POS_BITS-1:0]    cb_lm;
   logic [POS_BITS-1:0]    cb_a1;
   logic [POS_BITS-1:0]    cb_a2;
   logic [POS_BITS-1:0]    cb_t2;
   logic [POS_BITS-1:0]    cb_t4;
+  logic [POS_BITS:0]      cb_t6;
   logic [BEATS_BITS-1:0]  cb_beats;
   logic [6:0]             cb_last_lanes;
   logic [2:0]             cb_last_phase;
@@ -418,38 +422,68 @@ module hcb_ingress
     end
   end
 
-  // step 1: parameters and the quotient L
+  // Every reduction modulo Nc below is a choice among plain sums of two registers, one of which
+  // already carries the multiple of Nc that is taken off (the *_less registers hold value - Nc).
+  localparam int SUM_BITS = POS_BITS + 3;
+
+  logic [SUM_BITS-1:0] cb_c0_less1;
+  logic [SUM_BITS-1:0] cb_c0_less2;
+  logic [SUM_BITS-1:0] cb_lm_less;
+  logic [SUM_BITS-1:0] cb_t2_less;
+  logic [SUM_BITS-1:0] cb_t4_less;
+  logic [SUM_BITS-1:0] cb_t6_less1;
+  logic [SUM_BITS-1:0] cb_t6_less2;
+
+  function automatic logic negative(input logic [SUM_BITS-1:0] value);
+    return value[SUM_BITS-1];
+  endfunction
+
+  // step 1: parameters and L mod Nc
+  // For Qm = 2, 4 and 8, L is a shift of E and at most 4 Nc. An accepted E is a multiple of 6 for
+  // Qm = 6, so E / 2 is a multiple of 3 and its third is its product with 0xAAAB modulo 2^16, and
+  // L stays below 4 Nc / 3. L of Qm = 1 is not used.
   always_ff @(posedge clk) begin
     if (engine_step[0]) begin
-      logic [32:0] product;
       logic [E_BITS-1:0] quotient;
-      logic [E_BITS+1:0] quotient_less;
+      logic [SUM_BITS-1:0] quotient_less [1:4];
+      logic [POS_BITS-1:0] sixth;
+      logic [15:0] sixth_less;
       logic [E_BITS:0] e_minus;
       logic [1:0] beat_mod3;
       cb_qm <= h1_qm;
       cb_nc <= h1_nc;
       cb_fs <= h1_fs;
       cb_c0 <= h1_c0;
+      cb_c0_less1 <= SUM_BITS'(h1_c0) - SUM_BITS'(h1_nc);
+      cb_c0_less2 <= SUM_BITS'(h1_c0) - SUM_BITS'({h1_nc, 1'b0});
       cb_filler_break <= (h1_f != '0) & (h1_fs != '0) & (h1_fs < h1_nc);
       cb_plain <= h1_e <= E_BITS'(h1_nc);
       cb_nc_fs <= {1'b0, h1_nc} + {1'b0, h1_fs};
-      cb_nc3 <= (POS_BITS+2)'(h1_nc) + (POS_BITS+2)'({h1_nc, 1'b0});
-      product = 33'(h1_product_low) + 33'({h1_product_high, 8'd0});
-      // L is at most 4 Nc for two rows or more and loses 2 Nc here, the rest in step 2;
-      // L for Qm = 6 stays below 4 Nc / 3
+      cb_nc3 <= h1_nc3;
       unique case (h1_qm)
         4'd2: quotient = h1_e >> 1;
         4'd4: quotient = h1_e >> 2;
         4'd8: quotient = h1_e >> 3;
         default: quotient = h1_e;
       endcase
-      quotient_less = (E_BITS+2)'(quotient) - (E_BITS+2)'({h1_nc, 1'b0});
+      quotient_less[1] = SUM_BITS'(quotient) - SUM_BITS'(h1_nc);
+      quotient_less[2] = SUM_BITS'(quotient) - SUM_BITS'({h1_nc, 1'b0});
+      quotient_less[3] = SUM_BITS'(quotient) - SUM_BITS'(h1_nc3);
+      quotient_less[4] = SUM_BITS'(quotient) - SUM_BITS'({h1_nc, 2'b0});
+      sixth = POS_BITS'(h1_product_low + {h1_product_high, 8'd0});
+      sixth_less = h1_product_low + {h1_product_high, 8'd0} - 16'(h1_nc);
       if (h1_qm == 4'd6) begin
-        cb_l <= E_BITS'(product >> 17);
-      end else if (!quotient_less[E_BITS+1]) begin
-        cb_l <= quotient_less[E_BITS-1:0];
+        cb_lm <= sixth_less[15] ? sixth : sixth_less[POS_BITS-1:0];
+      end else if (!negative(quotient_less[4])) begin
+        cb_lm <= quotient_less[4][POS_BITS-1:0];
+      end else if (!negative(quotient_less[3])) begin
+        cb_lm <= quotient_less[3][POS_BITS-1:0];
+      end else if (!negative(quotient_less[2])) begin
+        cb_lm <= quotient_less[2][POS_BITS-1:0];
+      end else if (!negative(quotient_less[1])) begin
+        cb_lm <= quotient_less[1][POS_BITS-1:0];
       end else begin
-        cb_l <= quotient;
+        cb_lm <= quotient[POS_BITS-1:0];
       end
       cb_beats <= BEATS_BITS'((18'(h1_e) + 18'd63) >> 6);
       cb_last_lanes <= (h1_e[5:0] == 6'd0) ? 7'd64 : {1'b0, h1_e[5:0]};
@@ -472,19 +506,50 @@ module hcb_ingress
     end
   end
 
-  // step 2: L mod Nc and the lanes of each row in the last beat
+  // step 2: c0 plus L and 2 L, 2 L and 4 L, modulo Nc, and the lanes of each row in the last beat
   always_ff @(posedge clk) begin
     if (engine_step[1]) begin
-      logic [E_BITS+1:0] less1;
-      logic [E_BITS+1:0] less2;
-      less1 = (E_BITS+2)'(cb_l) - (E_BITS+2)'(cb_nc);
-      less2 = (E_BITS+2)'(cb_l) - (E_BITS+2)'({cb_nc, 1'b0});
-      if (!less2[E_BITS+1]) begin
-        cb_lm <= less2[POS_BITS-1:0];
-      end else if (!less1[E_BITS+1]) begin
-        cb_lm <= less1[POS_BITS-1:0];
+      logic [SUM_BITS-1:0] first_less;
+      logic [SUM_BITS-1:0] second_less [1:2];
+      logic [SUM_BITS-1:0] double_less [1:2];
+      logic [SUM_BITS-1:0] fourfold_less [1:4];
+      first_less = cb_c0_less1 + SUM_BITS'(cb_lm);
+      cb_a1 <= negative(first_less) ? cb_c0 + cb_lm : first_less[POS_BITS-1:0];
+      second_less[1] = cb_c0_less1 + SUM_BITS'({cb_lm, 1'b0});
+      second_less[2] = cb_c0_less2 + SUM_BITS'({cb_lm, 1'b0});
+      if (!negative(second_less[2])) begin
+        cb_a2 <= second_less[2][POS_BITS-1:0];
+      end else if (!negative(second_less[1])) begin
+        cb_a2 <= second_less[1][POS_BITS-1:0];
       end else begin
-        cb_lm <= cb_l[POS_BITS-1:0];
+        cb_a2 <= POS_BITS'(cb_c0 + {cb_lm, 1'b0});
+      end
+      cb_lm_less <= SUM_BITS'(cb_lm) - SUM_BITS'(cb_nc);
+      double_less[1] = SUM_BITS'({cb_lm, 1'b0}) - SUM_BITS'(cb_nc);
+      double_less[2] = SUM_BITS'({cb_lm, 1'b0}) - SUM_BITS'({cb_nc, 1'b0});
+      if (negative(double_less[1])) begin
+        cb_t2 <= POS_BITS'({cb_lm, 1'b0});
+        cb_t2_less <= double_less[1];
+      end else begin
+        cb_t2 <= double_less[1][POS_BITS-1:0];
+        cb_t2_less <= double_less[2];
+      end
+      fourfold_less[1] = SUM_BITS'({cb_lm, 2'b0}) - SUM_BITS'(cb_nc);
+      fourfold_less[2] = SUM_BITS'({cb_lm, 2'b0}) - SUM_BITS'({cb_nc, 1'b0});
+      fourfold_less[3] = SUM_BITS'({cb_lm, 2'b0}) - SUM_BITS'(cb_nc3);
+      fourfold_less[4] = SUM_BITS'({cb_lm, 2'b0}) - SUM_BITS'({cb_nc, 2'b0});
+      if (!negative(fourfold_less[3])) begin
+        cb_t4 <= fourfold_less[3][POS_BITS-1:0];
+        cb_t4_less <= fourfold_less[4];
+      end else if (!negative(fourfold_less[2])) begin
+        cb_t4 <= fourfold_less[2][POS_BITS-1:0];
+        cb_t4_less <= fourfold_less[3];
+      end else if (!negative(fourfold_less[1])) begin
+        cb_t4 <= fourfold_less[1][POS_BITS-1:0];
+        cb_t4_less <= fourfold_less[2];
+      end else begin
+        cb_t4 <= POS_BITS'({cb_lm, 2'b0});
+        cb_t4_less <= fourfold_less[1];
       end
       for (int row = 0; row < ROWS; row++) begin
         logic [2:0] first_lane;
@@ -510,48 +575,20 @@ module hcb_ingress
     end
   end
 
-  // step 3: c0 plus multiples of L, modulo Nc; each reduction is sized to the range of its sum
-  function automatic logic [POS_BITS-1:0] reduce1(input logic [POS_BITS:0] value,
-                                                  input logic [POS_BITS-1:0] nc);
-    logic [POS_BITS+1:0] minus1;
-    minus1 = (POS_BITS+2)'(value) - (POS_BITS+2)'(nc);
-    return minus1[POS_BITS+1] ? value[POS_BITS-1:0] : minus1[POS_BITS-1:0];
-  endfunction
-
-  function automatic logic [POS_BITS-1:0] reduce2(input logic [POS_BITS+1:0] value,
-                                                  input logic [POS_BITS-1:0] nc);
-    logic [POS_BITS+2:0] minus1;
-    logic [POS_BITS+2:0] minus2;
-    minus1 = (POS_BITS+3)'(value) - (POS_BITS+3)'(nc);
-    minus2 = (POS_BITS+3)'(value) - (POS_BITS+3)'({nc, 1'b0});
-    if (!minus2[POS_BITS+2]) begin
-      return minus2[POS_BITS-1:0];
-    end
-    if (!minus1[POS_BITS+2]) begin
-      return minus1[POS_BITS-1:0];
-    end
-    return value[POS_BITS-1:0];
-  endfunction
-
-  function automatic logic [POS_BITS-1:0] reduce3(input logic [POS_BITS+1:0] value,
-                                                  input logic [POS_BITS-1:0] nc,
-                                                  input logic [POS_BITS+1:0] nc3);
-    logic [POS_BITS+2:0] minus3;
-    minus3 = (POS_BITS+3)'(value) - (POS_BITS+3)'(nc3);
-    if (!minus3[POS_BITS+2]) begin
-      return minus3[POS_BITS-1:0];
-    end
-    return reduce2(value, nc);
-  endfunction
-
+  // step 3: 6 L as t2 + t4, kept unreduced with its two lower candidates
   always_ff @(posedge clk) begin
     if (engine_step[2]) begin
-      cb_a1 <= reduce1((POS_BITS+1)'(cb_c0) + (POS_BITS+1)'(cb_lm), cb_nc);
-      cb_a2 <= reduce2((POS_BITS+2)'(cb_c0) + (POS_BITS+2)'({cb_lm, 1'b0}), cb_nc);
-      cb_t2 <= reduce1({cb_lm, 1'b0}, cb_nc);
-      cb_t4 <= reduce3((POS_BITS+2)'({cb_lm, 2'b0}), cb_nc, cb_nc3);
+      cb_t6 <= (POS_BITS+1)'(cb_t2) + (POS_BITS+1)'(cb_t4);
+      cb_t6_less1 <= SUM_BITS'(cb_t2) + cb_t4_less;
+      cb_t6_less2 <= cb_t2_less + cb_t4_less;
     end
   end
+
+  // value - Nc where that is not negative, else value
+  function automatic logic [POS_BITS-1:0] reduce_pair(input logic [SUM_BITS-1:0] less,
+                                                      input logic [POS_BITS-1:0] value);
+    return negative(less) ? value : less[POS_BITS-1:0];
+  endfunction
 
   // row state: compressed index of the next llr of each row
   logic [POS_BITS-1:0] row_index [ROWS];
@@ -563,11 +600,12 @@ module hcb_ingress
       row_index[0] <= cb_c0;
       row_index[1] <= cb_a1;
       row_index[2] <= cb_a2;
-      row_index[3] <= reduce1((POS_BITS+1)'(cb_a2) + (POS_BITS+1)'(cb_lm), cb_nc);
-      row_index[4] <= reduce1((POS_BITS+1)'(cb_c0) + (POS_BITS+1)'(cb_t4), cb_nc);
-      row_index[5] <= reduce1((POS_BITS+1)'(cb_a1) + (POS_BITS+1)'(cb_t4), cb_nc);
-      row_index[6] <= reduce1((POS_BITS+1)'(cb_a2) + (POS_BITS+1)'(cb_t4), cb_nc);
-      row_index[7] <= reduce2((POS_BITS+2)'(cb_a1) + (POS_BITS+2)'(cb_t2) + (POS_BITS+2)'(cb_t4), cb_nc);
+      row_index[3] <= reduce_pair(SUM_BITS'(cb_a2) + cb_lm_less, cb_a2 + cb_lm);
+      row_index[4] <= reduce_pair(cb_c0_less1 + SUM_BITS'(cb_t4), cb_c0 + cb_t4);
+      row_index[5] <= reduce_pair(SUM_BITS'(cb_a1) + cb_t4_less, cb_a1 + cb_t4);
+      row_index[6] <= reduce_pair(SUM_BITS'(cb_a2) + cb_t4_less, cb_a2 + cb_t4);
+      row_index[7] <= reduce_pair(SUM_BITS'(cb_a1) + cb_t6_less2,
+                                  reduce_pair(SUM_BITS'(cb_a1) + cb_t6_less1, POS_BITS'(cb_a1 + cb_t6)));
     end else if (row_advance) begin
       row_index <= row_index_next;
     end
