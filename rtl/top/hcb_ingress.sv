@@ -210,16 +210,23 @@ module hcb_ingress
   logic        e_multiple;
   logic [15:0] e_half;
 
-  always_comb begin
-    e_mod3 = 2'd0;
-    for (int digit = 0; digit < 9; digit++) begin
-      logic [2:0] sum;
-      logic [1:0] pair;
-      pair = (2 * digit + 1 < E_BITS) ? field_e[2 * digit +: 2] : {1'b0, field_e[2 * digit]};
-      sum = {1'b0, e_mod3} + {1'b0, pair};
-      e_mod3 = (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  // value modulo 3, from its base-4 digits summed in a tree
+  function automatic logic [1:0] residue3(input logic [17:0] value);
+    logic [1:0] level [16];
+    for (int digit = 0; digit < 16; digit++) begin
+      level[digit] = (digit < 9 && value[2 * digit +: 2] != 2'd3) ? value[2 * digit +: 2] : 2'd0;
     end
-  end
+    for (int width = 8; width >= 1; width /= 2) begin
+      for (int index = 0; index < width; index++) begin
+        logic [2:0] sum;
+        sum = {1'b0, level[2 * index]} + {1'b0, level[2 * index + 1]};
+        level[index] = (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+      end
+    end
+    return level[0];
+  endfunction
+
+  assign e_mod3 = residue3(18'(field_e[E_BITS-1:0]));
 
   always_comb begin
     qm_valid = 1'b0;
@@ -488,12 +495,7 @@ module hcb_ingress
       cb_beats <= BEATS_BITS'((18'(h1_e) + 18'd63) >> 6);
       cb_last_lanes <= (h1_e[5:0] == 6'd0) ? 7'd64 : {1'b0, h1_e[5:0]};
       e_minus = {1'b0, h1_e} - 18'd1;
-      beat_mod3 = 2'd0;
-      for (int digit = 0; digit < 6; digit++) begin
-        logic [2:0] sum;
-        sum = {1'b0, beat_mod3} + {1'b0, e_minus[6 + 2 * digit +: 2]};
-        beat_mod3 = (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
-      end
+      beat_mod3 = residue3(18'(e_minus >> 6));
       unique case (beat_mod3)
         2'd1: cb_last_phase <= 3'd4;
         2'd2: cb_last_phase <= 3'd2;
