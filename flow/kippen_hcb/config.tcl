@@ -1,8 +1,8 @@
 set design kippen_hcb
 
 # outline
-set die_area {0 0 468 424}
-set band_height 60.0
+set die_area {0 0 468 444}
+set band_height 80.0
 set south_strip 34.0
 set north_arm_width 80.0
 set prior_channel 12.0
@@ -30,8 +30,8 @@ set macro_libs [dict create \
 # pins by interface: edge, layers, span along the edge in um
 set clock_port clk
 set pin_plan {
-  {s_llr_*}          west  {M4 M6} {184 240}
-  {m_dec_*}          east  {M4 M6} {184 240}
+  {s_llr_*}          west  {M4 M6} {186 258}
+  {m_dec_*}          east  {M4 M6} {186 258}
   {s_prior_*}        north {M5}    {195 273}
   {m_wb_*}           north {M7}    {195 273}
   {rst_n}            south {M5}    {12 14}
@@ -41,6 +41,10 @@ set clock_location {17 0}
 
 # placement
 set place_density 0.65
+
+# north port registers, held in the strip above the prior macros with the cells at their pins
+set north_strip_cells {u_egress.m_wb_* u_egress.u_wb_gate* u_prior_buffer.port_* u_prior_buffer.u_port_gate*}
+set north_strip_ports {m_wb_* s_prior_*}
 
 # scan
 set scan_chains 4

@@ -88,6 +88,63 @@ foreach name $priors {
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# channel between the south slices
+# It carries the scan ports and the wires of the south slices' inner pins. Cells placed in it
+# can only leave it through its mouth at the band, so global placement puts none there. The
+# blockage is soft because the tap cells of its rows stay.
+set channel_x0 [expr {$core_x0 + $south_strip + $slice_width}]
+set channel_x1 [expr {$core_x1 - $south_strip - $slice_width}]
+set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $channel_x0] [ord::microns_to_dbu $core_y0] \
+  [ord::microns_to_dbu $channel_x1] [ord::microns_to_dbu [expr {$core_y0 + $slice_height}]]]
+$blockage setSoft
+
+# write-back outputs
+# Their pins lie on the north edge above the prior macros, 170 um from the band, and their 340 ps
+# budget does not cover that distance. The placer drew the registers into the band, where their
+# data comes from the drain FIFO, so they are held in the strip above the macros, and the
+# distance falls on the path from the FIFO, which has a whole cycle. The registers join the group
+# in global placement, once the scan swap has made them anew.
+set strip_region [odb::dbRegion_create $block north_strip]
+$strip_region setRegionType INCLUSIVE
+odb::dbBox_create $strip_region \
+  [ord::microns_to_dbu [expr {[lindex $column_x 0] + $macro_halo}]] \
+  [ord::microns_to_dbu [expr {$band_top + 2 * $prior_height + $macro_halo}]] \
+  [ord::microns_to_dbu [expr {[lindex $column_x 1] + $prior_width - $macro_halo}]] [ord::microns_to_dbu $core_y1]
+odb::dbGroup_create $strip_region north_strip
+
+# reset synchronizer
+# rst_n enters at the south-west corner, and the synchronizer's output forces the handshake
+# outputs at the west, north and east edges. The middle of the band is within reach of all of
+# them, so its two flops are placed there and held, side by side in one row.
+set sync_x [expr {($core_x0 + $core_x1) / 2.0}]
+set sync_y [expr {($core_y0 + $core_y1) / 2.0}]
+set sync_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[ord::dbu_to_microns [$box yMin]] <= $sync_y && $sync_y < [ord::dbu_to_microns [$box yMax]]
+      && [ord::dbu_to_microns [$box xMin]] <= $sync_x && $sync_x < [ord::dbu_to_microns [$box xMax]]} {
+    set sync_row $row
+  }
+}
+if {$sync_row eq ""} {
+  error "no row at the middle of the band"
+}
+set site_width [ord::dbu_to_microns [[$sync_row getSite] getWidth]]
+set x [expr {$site_width * round($sync_x / $site_width)}]
+set y [ord::dbu_to_microns [[$sync_row getBBox] yMin]]
+set sync_flops {}
+foreach cell [get_cells u_reset_sync.*] {
+  lappend sync_flops [get_full_name $cell]
+}
+set sync_flops [lsort $sync_flops]
+if {[llength $sync_flops] != 2} {
+  error "found [llength $sync_flops] cells in u_reset_sync, expected 2"
+}
+foreach name $sync_flops {
+  place_inst -name $name -location [list $x $y] -orientation [$sync_row getOrient] -status FIRM
+  set x [expr {$x + [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]] + $site_width}]
+}
+
 # pins
 # Each interface is spread evenly over its span, taking its layers in turn.
 place_pin -pin_name $clock_port -layer M5 -location $clock_location -force_to_die_boundary
