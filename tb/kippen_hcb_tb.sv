@@ -10,6 +10,8 @@ module kippen_hcb_tb;
   localparam int PRIOR_READY_CYCLES = 8;
   localparam int LLR_READY_CYCLES = 300;
   localparam int TRACKER_ENTRIES = 32;
+  localparam int HEADER_STALL_CYCLES = 4;
+  localparam int RANGE_GROUPS_LIMIT = 396;
 
   // clock
   logic clk = 1'b0;
@@ -135,6 +137,9 @@ module kippen_hcb_tb;
   longint unsigned release_cycle = 0;
   bit prior_ready_seen = 1'b0;
   bit llr_ready_seen = 1'b0;
+  bit header_stall_check = 1'b0;
+  bit header_stall_open = 1'b0;
+  int header_stall = 0;
   longint unsigned llr_edges[$];
   realtime llr_times[$];
   longint unsigned decoder_first_edges[$];
@@ -305,7 +310,21 @@ module kippen_hcb_tb;
     writeback_held_last = m_wb_tlast;
     writeback_held_user = m_wb_tuser;
 
+    // with no other traffic, ready returns within four cycles of a header
+    if (header_stall_open) begin
+      if (s_llr_tready === 1'b1) begin
+        header_stall_open = 1'b0;
+      end else if (++header_stall > HEADER_STALL_CYCLES) begin
+        header_stall_open = 1'b0;
+        fail($sformatf("s_llr_tready still low %0d cycles after a header", HEADER_STALL_CYCLES));
+      end
+    end
+
     llr_fire = s_llr_tvalid && s_llr_tready === 1'b1;
+    if (header_stall_check && llr_fire && s_llr_tuser) begin
+      header_stall_open = 1'b1;
+      header_stall = 0;
+    end
     if (s_llr_tvalid && s_llr_tready !== 1'b1 && llr_ready_seen) llr_stall_cycles++;
     prior_fire = s_prior_tvalid && s_prior_tready === 1'b1;
     decoder_fire = m_dec_tvalid === 1'b1 && m_dec_tready;
@@ -621,10 +640,12 @@ module kippen_hcb_tb;
 
     reset_into_segment(RESET_CYCLES + 2, 1'b0);
     while (!llr_ready_seen) tick();
+    header_stall_check = 1'b1;
     bank_writes.delete();
     bank_write_log = 1'b1;
     run_segment();
     drain(32);
+    header_stall_check = 1'b0;
     bank_write_log = 1'b0;
 
     // each write with LLRs in it belongs to the latest LLR beat before it
@@ -817,6 +838,21 @@ module kippen_hcb_tb;
     void'(plan.push_codeblock(plan.new_header(8, 2400, 3200, 56, 200, 1600)));
     void'(plan.push_codeblock(plan.new_header(2, 1200, 1000, 24, 976, 500)));
 
+    // rows a few positions apart on every lap, so that open words meet the updates of other rows
+    void'(plan.push_codeblock(plan.new_header(6, 6102, 1000), LLR_FULL));
+    void'(plan.push_codeblock(plan.new_header(6, 6114, 1000), LLR_FULL));
+    void'(plan.push_codeblock(plan.new_header(4, 4084, 1000), LLR_FULL));
+    void'(plan.push_codeblock(plan.new_header(2, 2074, 1000), LLR_FULL));
+    void'(plan.push_codeblock(plan.new_header(8, 104, 64), LLR_FULL));
+
+    // a second row that starts inside a word, written without repeats
+    void'(plan.push_codeblock(plan.new_header(2, 1000, 1500)));
+    void'(plan.push_codeblock(plan.new_header(4, 1640, 1800, 0, 0, 300)));
+
+    // filler near the start, so that one beat of a row wraps and then passes the filler
+    void'(plan.push_codeblock(plan.new_header(1, 400, 190, 16, 8)));
+    void'(plan.push_codeblock(plan.new_header(2, 600, 230, 20, 12, 100)));
+
     // k0 of every redundancy version, both base graphs
     for (int version = 0; version < 4; version++) begin
       header = plan.new_header(8, 6000, 25344, 32, 8448 - 32 - 768,
@@ -879,6 +915,7 @@ module kippen_hcb_tb;
     cb_header header;
     int last_index;
     int first_index;
+    int packet_index;
     int id;
     int groups;
 
@@ -1063,6 +1100,19 @@ module kippen_hcb_tb;
     for (int drop = 0; drop < 3; drop++) plan.llr_items.delete(last_index - drop);
     plan.push_prior(header.id, int'(header.group_count), 0, 0, last_index - 2);
     plan.push_good();
+
+    // a packet of the codeblock just sent ahead of the next one's own, for more codeblocks than the
+    // tracker holds: each is discarded and the next codeblock keeps waiting
+    id = -1;
+    for (int number = 0; number < 40; number++) begin
+      header = plan.new_header(8, 64, 64);
+      header.prior_flag = 1'b1;
+      if (id >= 0) plan.push_prior(id, 1, 0, 0, 0, packet_index + 1);
+      plan.push_prior(header.id, 1);
+      packet_index = plan.packets_pushed;
+      void'(plan.push_codeblock(header, LLR_NONZERO));
+      id = header.id;
+    end
     plan.push_register_dump(300);
 
     reset_into_segment(RESET_CYCLES + 2, 1'b0);
@@ -1080,6 +1130,7 @@ module kippen_hcb_tb;
 
   task automatic test_tracker();
     cb_header header;
+    int last_index;
     int qms[5] = '{1, 2, 4, 6, 8};
     int qm;
     longint ncb;
@@ -1124,6 +1175,24 @@ module kippen_hcb_tb;
     $display("largest number of packets accepted and not yet sent: %0d", in_flight_max);
     if (in_flight_max < TRACKER_ENTRIES) begin
       fail($sformatf("the tracker never held %0d entries (at most %0d)", TRACKER_ENTRIES, in_flight_max));
+    end
+
+    // a full ring: five regions of the largest range behind stalled streams, then a sixth whose
+    // LLRs land where the first region lies until it is read out
+    plan.clear();
+    for (int number = 0; number < 6; number++) begin
+      header = (number < 5) ? plan.new_header(8, 64, 25344) : plan.new_header(2, 640, 25344, 0, 0, 10000);
+      header.first_group = 0;
+      header.group_count = RANGE_GROUPS_LIMIT;
+      last_index = plan.push_codeblock(header, LLR_NONZERO);
+    end
+    plan.decoder_stalls.push_back('{0, 1500, 100});
+    plan.writeback_stalls.push_back('{0, 1500, 100});
+    reset_into_segment(RESET_CYCLES, 1'b0);
+    run_segment();
+    drain(64);
+    if (decoder_first_edges.size() == 0 || llr_edges[last_index] < decoder_first_edges[0]) begin
+      fail("the sixth region was granted before the first left on m_dec");
     end
   endtask
 
