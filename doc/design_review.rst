@@ -216,4 +216,6 @@ named ``+test=...`` are runs of the testbench, and the models are in
      - A partial word is held open only when the codeblock has no repeats
        or no two rows start within one beat's reach of each other, as the
        specification, section Combining, states.
-     - not yet in the testbench (listed as open)
+     - ``+test=formats``, codeblocks whose rows run a few positions apart
+       on every lap with Qm = 2, 4, 6 and 8 (the case above itself is not
+       in the testbench, and these were not run on the earlier datapath)
