@@ -115,6 +115,26 @@ its figures are marked so.
      - 0
      - 10,292 (61.3%)
      - e30a0b4
+   * - `slice-09 <slice_09.rst>`_
+     - ``hcb_slice``
+     - sign-off of slice-08
+     - +35.6 (sign-off)
+     - 0
+     - -10.5 (sign-off)
+     - 0
+     - 0
+     - 10,292 (61.3%)
+     - e30a0b4
+   * - `slice-10 <slice_10.rst>`_
+     - ``hcb_slice``
+     - final, ECO
+     - +18.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10,421 (61.7%)
+     - e8d1058
    * - `top-01 <top_01.rst>`_
      - ``kippen_hcb``
      - detailed placement
@@ -196,7 +216,7 @@ its figures are marked so.
      - 
      - a423753, ba1bf2e, 9249a0c
 
-The routed slice of slice-09: `hcb_slice_layout.png <hcb_slice_layout.png>`_.
+The routed slice of slice-10: `hcb_slice_layout.png <hcb_slice_layout.png>`_.
 
 Placement pictures of the latest runs: `slice-06 <hcb_slice_placement.png>`_
 and `top-06 <kippen_hcb_placement.png>`_.
