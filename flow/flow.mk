@@ -52,7 +52,7 @@ inputs_kippen_hcb_1_floorplan := $(TOP_NETLIST) $(SLICE_VIEWS)/hcb_slice.lef
 inputs_kippen_hcb_5_global_place := $(wildcard constraints/kippen_hcb/*.sdc) $(SLICE_VIEW_FILES)
 inputs_kippen_hcb_report := $(wildcard constraints/kippen_hcb/*.sdc) $(SLICE_VIEW_FILES)
 
-# a level's own script for a stage wins over the shared one
+# a level's own script for a stage wins over the common one
 stage_script = $(firstword $(wildcard flow/$(1)/$(call stage_name,$(2)).tcl) flow/$(call stage_name,$(2)).tcl)
 
 # Each stage has a key, the hash of its scripts, settings and inputs and of the previous stage's
