@@ -16,7 +16,7 @@ mode ``func``, hold is the worst of SS and FF, overflow counts tracks over
 the router's real capacity, and DRC is the router's marker count. The
 sign-off command's own figures are in each run's record.
 
-The top has no synthesized netlist yet. Its runs use a stand-in netlist with
+Up to top-05 the top had no synthesized netlist. Those runs used a stand-in netlist with
 the top's ports, the four ``fakeram7_256x256`` macros, the two-stage reset
 synchronizer and 4,871 flops, which is kept out of the repository. Its
 timing says nothing about the top's design, only that the stages run, and
@@ -195,6 +195,136 @@ its figures are marked so.
      - not routed
      - 26,225 (90.1%)
      - ea974cd
+   * - `top-07 <top_07.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -665.4
+     - -85,788
+     - -8.2
+     - 454
+     - not routed
+     - 22,082 (85.6%)
+     - f094573, band 72 um (not committed)
+   * - `top-08 <top_08.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -625.3
+     - -68,530
+     - +8.6
+     - 8,079
+     - not routed
+     - 21,787 (movable)
+     - 1682c0f, floorplan not committed
+   * - `top-09 <top_09.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -900.1
+     - -120,286
+     - -11.2
+     - not read
+     - not routed
+     - 21,496 (movable)
+     - 1682c0f, floorplan not committed
+   * - `top-10 <top_10.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -567.6
+     - -126,253
+     - -9.7
+     - 314,915
+     - not routed
+     - 21,347 (movable)
+     - 1682c0f, 100 um arm (not committed)
+   * - `top-11 <top_11.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -467.8
+     - -74,772
+     - -7.4
+     - 8,007
+     - not routed
+     - 21,564 (movable)
+     - 1682c0f, floorplan not committed
+   * - `top-12 <top_12.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -89.6
+     - -12,160
+     - -8.1
+     - 12
+     - not routed
+     - 21,552 (83.8%)
+     - bb11807, 2e01226
+   * - `top-13 <top_13.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -620.8
+     - -210,926
+     - -8.3
+     - 529,221
+     - not routed
+     - 21,686 (movable)
+     - 2e01226 with the drain FIFO held mid-band (dropped)
+   * - `check-02 <check_02.rst>`_
+     - both
+     - detailed placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - e3f036d
+   * - `check-03 <check_03.rst>`_
+     - both
+     - placement and final
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fe8666e
+   * - `check-04 <check_04.rst>`_
+     - both
+     - placement and final
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5ea8b71
+   * - `check-05 <check_05.rst>`_
+     - both
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26126b3
+   * - `check-06 <check_06.rst>`_
+     - both
+     - detailed placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 99e185a
+   * - `equiv-01 <equiv_01.rst>`_
+     - ``hcb_slice``
+     - final
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13d0ffa
    * - `check-01 <check_01.rst>`_
      - ``hcb_slice``
      - global placement
@@ -219,4 +349,4 @@ its figures are marked so.
 The routed slice of slice-10: `hcb_slice_layout.png <hcb_slice_layout.png>`_.
 
 Placement pictures of the latest runs: `slice-06 <hcb_slice_placement.png>`_
-and `top-06 <kippen_hcb_placement.png>`_.
+and `top-12 <kippen_hcb_placement.png>`_.
