@@ -18,9 +18,9 @@ sign-off command's own figures are in each run's record.
 
 Up to top-05 the top had no synthesized netlist. Those runs used a stand-in netlist with
 the top's ports, the four ``fakeram7_256x256`` macros, the two-stage reset
-synchronizer and 4,871 flops, which is kept out of the repository. Its
+synchronizer and 4,871 flops, which is kept out of the repository. Their
 timing says nothing about the top's design, only that the stages run, and
-its figures are marked so.
+their figures are marked so.
 
 .. list-table::
    :header-rows: 1
