@@ -47,7 +47,7 @@ module hcb_egress
   logic                    wb_load_go;
   logic                    wb_skip_go;
   logic                    wb_advance;
-  logic                    wb_clk;
+  logic                    wb_stage_clk;
 
   assign dec_index = dec_load[POINTER_BITS-3:0];
   assign wb_index = wb_load[POINTER_BITS-3:0];
@@ -55,10 +55,34 @@ module hcb_egress
   assign dec_load_go = (dec_load != write_pointer) & (!m_dec_tvalid | m_dec_tready);
   assign dec_advance = m_dec_tvalid & m_dec_tready;
 
-  // status answers are not sent on write-back, and are passed only with the output register empty
+  // write-back stage and skid
+  // The FIFO read is registered once near the FIFO and the output register takes the stage from
+  // afar. The stage hands a beat on only while the skid is empty, so that no path runs from
+  // m_wb_tready back to the FIFO.
+  logic                        wb_stage_valid;
+  logic [BEAT_BITS-1:0]        wb_stage_data;
+  logic                        wb_stage_last;
+  logic [EGRESS_USER_BITS-1:0] wb_stage_user;
+  logic                        wb_skid_valid;
+  logic [BEAT_BITS-1:0]        wb_skid_data;
+  logic                        wb_skid_last;
+  logic [EGRESS_USER_BITS-1:0] wb_skid_user;
+  logic                        wb_hand;
+  logic                        wb_out_free;
+  logic                        wb_out_load;
+  logic                        wb_skid_load;
+  logic                        wb_out_clk;
+  logic                        wb_skid_clk;
+
+  assign wb_hand = wb_stage_valid & !wb_skid_valid;
+  assign wb_out_free = !m_wb_tvalid | m_wb_tready;
+  assign wb_out_load = wb_out_free & (wb_skid_valid | wb_hand);
+  assign wb_skid_load = !wb_out_free & wb_hand;
+
+  // status answers are not sent on write-back, and pass only with the stage, skid and output empty
   assign wb_available = wb_load != write_pointer;
-  assign wb_skip_go = wb_available & wb_skip & !m_wb_tvalid;
-  assign wb_load_go = wb_available & !wb_skip & (!m_wb_tvalid | m_wb_tready);
+  assign wb_skip_go = wb_available & wb_skip & !wb_stage_valid & !wb_skid_valid & !m_wb_tvalid;
+  assign wb_load_go = wb_available & !wb_skip & (!wb_stage_valid | wb_hand);
   assign wb_advance = (m_wb_tvalid & m_wb_tready) | wb_skip_go;
 
   hcb_clock_gate u_dec_gate (
@@ -68,19 +92,45 @@ module hcb_egress
     .gated_clk (dec_clk)
   );
 
-  hcb_clock_gate u_wb_gate (
+  hcb_clock_gate u_wb_stage_gate (
     .clk       (clk),
     .enable    (wb_load_go),
     .scan_en   (scan_en),
-    .gated_clk (wb_clk)
+    .gated_clk (wb_stage_clk)
+  );
+
+  hcb_clock_gate u_wb_skid_gate (
+    .clk       (clk),
+    .enable    (wb_skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (wb_skid_clk)
+  );
+
+  hcb_clock_gate u_wb_gate (
+    .clk       (clk),
+    .enable    (wb_out_load),
+    .scan_en   (scan_en),
+    .gated_clk (wb_out_clk)
   );
 
   always_ff @(posedge dec_clk) begin
     m_dec_tdata <= dec_data;
   end
 
-  always_ff @(posedge wb_clk) begin
-    m_wb_tdata <= wb_data;
+  always_ff @(posedge wb_stage_clk) begin
+    wb_stage_data <= wb_data;
+    wb_stage_last <= wb_last;
+    wb_stage_user <= EGRESS_USER_BITS'(wb_user);
+  end
+
+  always_ff @(posedge wb_skid_clk) begin
+    wb_skid_data <= wb_stage_data;
+    wb_skid_last <= wb_stage_last;
+    wb_skid_user <= wb_stage_user;
+  end
+
+  always_ff @(posedge wb_out_clk) begin
+    m_wb_tdata <= wb_skid_valid ? wb_skid_data : wb_stage_data;
   end
 
   always_ff @(posedge clk) begin
@@ -110,16 +160,31 @@ module hcb_egress
       m_wb_tvalid <= 1'b0;
       m_wb_tlast <= 1'b0;
       m_wb_tuser <= '0;
+      wb_stage_valid <= 1'b0;
+      wb_skid_valid <= 1'b0;
       wb_load <= '0;
       wb_done <= '0;
     end else begin
       if (wb_load_go) begin
+        wb_stage_valid <= 1'b1;
+      end else if (wb_hand) begin
+        wb_stage_valid <= 1'b0;
+      end
+
+      if (wb_skid_load) begin
+        wb_skid_valid <= 1'b1;
+      end else if (wb_out_free) begin
+        wb_skid_valid <= 1'b0;
+      end
+
+      if (wb_out_load) begin
         m_wb_tvalid <= 1'b1;
-        m_wb_tlast <= wb_last;
-        m_wb_tuser <= EGRESS_USER_BITS'(wb_user);
-      end else if (wb_advance) begin
+        m_wb_tlast <= wb_skid_valid ? wb_skid_last : wb_stage_last;
+        m_wb_tuser <= wb_skid_valid ? wb_skid_user : wb_stage_user;
+      end else if (wb_out_free) begin
         m_wb_tvalid <= 1'b0;
       end
+
       if (wb_load_go | wb_skip_go) begin
         wb_load <= wb_load + 1'b1;
       end
