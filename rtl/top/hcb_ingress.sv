@@ -406,11 +406,12 @@ module hcb_ingress
   logic [POS_BITS-1:0]    cb_a2;
   logic [POS_BITS-1:0]    cb_t2;
   logic [POS_BITS-1:0]    cb_t4;
-  logic [POS_BITS:0]      cb_t6;
   logic [BEATS_BITS-1:0]  cb_beats;
   logic [6:0]             cb_last_lanes;
   logic [2:0]             cb_last_phase;
   logic [8*7-1:0]         cb_last_count;
+  logic [6:0]             cb_last_span [ROWS];
+  logic [ROWS-1:0]        cb_last_some;
   logic [RING_BITS-1:0]   cb_offset_plain;
   logic [RING_BITS-1:0]   cb_offset_filler;
   logic [RING_BITS-1:0]   cb_offset_after_filler;
@@ -438,8 +439,9 @@ module hcb_ingress
   logic [SUM_BITS-1:0] cb_lm_less;
   logic [SUM_BITS-1:0] cb_t2_less;
   logic [SUM_BITS-1:0] cb_t4_less;
-  logic [SUM_BITS-1:0] cb_t6_less1;
-  logic [SUM_BITS-1:0] cb_t6_less2;
+  logic [POS_BITS-1:0] row_sum [3:7];
+  logic [SUM_BITS-1:0] row_sum_less [3:7];
+  logic [SUM_BITS-1:0] row_sum_less2;
 
   function automatic logic negative(input logic [SUM_BITS-1:0] value);
     return value[SUM_BITS-1];
@@ -508,7 +510,7 @@ module hcb_ingress
     end
   end
 
-  // step 2: c0 plus L and 2 L, 2 L and 4 L, modulo Nc, and the lanes of each row in the last beat
+  // step 2: c0 plus L and 2 L, 2 L and 4 L, modulo Nc, and the span of each row in the last beat
   always_ff @(posedge clk) begin
     if (engine_step[1]) begin
       logic [SUM_BITS-1:0] first_less;
@@ -555,8 +557,31 @@ module hcb_ingress
       end
       for (int row = 0; row < ROWS; row++) begin
         logic [2:0] first_lane;
+        first_lane = (3'(row) >= cb_last_phase) ? 3'(row) - cb_last_phase : 3'(row) + 3'd6 - cb_last_phase;
+        cb_last_some[row] <= (row < 6) && (cb_last_lanes > 7'(first_lane));
+        cb_last_span[row] <= cb_last_lanes - 7'd1 - 7'(first_lane);
+      end
+    end
+  end
+
+  // step 3: unreduced sums of rows 3 to 7 with their candidates less Nc, and the lanes of each row
+  // in the last beat
+  // Row 7 takes a1 + 2 L + 4 L whole, below 3 Nc, with its candidates less Nc and less 2 Nc.
+  always_ff @(posedge clk) begin
+    if (engine_step[2]) begin
+      row_sum[3] <= cb_a2 + cb_lm;
+      row_sum_less[3] <= SUM_BITS'(cb_a2) + cb_lm_less;
+      row_sum[4] <= cb_c0 + cb_t4;
+      row_sum_less[4] <= cb_c0_less1 + SUM_BITS'(cb_t4);
+      row_sum[5] <= cb_a1 + cb_t4;
+      row_sum_less[5] <= SUM_BITS'(cb_a1) + cb_t4_less;
+      row_sum[6] <= cb_a2 + cb_t4;
+      row_sum_less[6] <= SUM_BITS'(cb_a2) + cb_t4_less;
+      row_sum[7] <= cb_a1 + cb_t2 + cb_t4;
+      row_sum_less[7] <= SUM_BITS'(cb_a1) + SUM_BITS'(cb_t2) + cb_t4_less;
+      row_sum_less2 <= SUM_BITS'(cb_a1) + cb_t2_less + cb_t4_less;
+      for (int row = 0; row < ROWS; row++) begin
         logic [6:0] count;
-        logic [6:0] span;
         count = 7'd0;
         unique case (cb_qm)
           4'd1: count = (row == 0) ? cb_last_lanes : 7'd0;
@@ -564,25 +589,14 @@ module hcb_ingress
           4'd4: count = (row < 4) ? cb_last_lanes >> 2 : 7'd0;
           4'd8: count = cb_last_lanes >> 3;
           4'd6: begin
-            first_lane = (3'(row) >= cb_last_phase) ? 3'(row) - cb_last_phase : 3'(row) + 3'd6 - cb_last_phase;
-            if (row < 6 && cb_last_lanes > 7'(first_lane)) begin
-              span = cb_last_lanes - 7'd1 - 7'(first_lane);
-              count = 7'((14'(span) * 14'd43) >> 8) + 7'd1;
+            if (cb_last_some[row]) begin
+              count = 7'((14'(cb_last_span[row]) * 14'd43) >> 8) + 7'd1;
             end
           end
           default: count = 7'd0;
         endcase
         cb_last_count[row*7 +: 7] <= count;
       end
-    end
-  end
-
-  // step 3: 6 L as t2 + t4, kept unreduced with its two lower candidates
-  always_ff @(posedge clk) begin
-    if (engine_step[2]) begin
-      cb_t6 <= (POS_BITS+1)'(cb_t2) + (POS_BITS+1)'(cb_t4);
-      cb_t6_less1 <= SUM_BITS'(cb_t2) + cb_t4_less;
-      cb_t6_less2 <= cb_t2_less + cb_t4_less;
     end
   end
 
@@ -602,12 +616,10 @@ module hcb_ingress
       row_index[0] <= cb_c0;
       row_index[1] <= cb_a1;
       row_index[2] <= cb_a2;
-      row_index[3] <= reduce_pair(SUM_BITS'(cb_a2) + cb_lm_less, cb_a2 + cb_lm);
-      row_index[4] <= reduce_pair(cb_c0_less1 + SUM_BITS'(cb_t4), cb_c0 + cb_t4);
-      row_index[5] <= reduce_pair(SUM_BITS'(cb_a1) + cb_t4_less, cb_a1 + cb_t4);
-      row_index[6] <= reduce_pair(SUM_BITS'(cb_a2) + cb_t4_less, cb_a2 + cb_t4);
-      row_index[7] <= reduce_pair(SUM_BITS'(cb_a1) + cb_t6_less2,
-                                  reduce_pair(SUM_BITS'(cb_a1) + cb_t6_less1, POS_BITS'(cb_a1 + cb_t6)));
+      for (int row = 3; row < 7; row++) begin
+        row_index[row] <= reduce_pair(row_sum_less[row], row_sum[row]);
+      end
+      row_index[7] <= reduce_pair(row_sum_less2, reduce_pair(row_sum_less[7], row_sum[7]));
     end else if (row_advance) begin
       row_index <= row_index_next;
     end
