@@ -58,7 +58,8 @@ module hcb_egress
   // write-back stage and skid
   // The FIFO read is registered once near the FIFO and the output register takes the stage from
   // afar. The stage hands a beat on only while the skid is empty, so that no path runs from
-  // m_wb_tready back to the FIFO.
+  // m_wb_tready back to the FIFO. The skid copies every beat handed on and keeps it only when the
+  // output register is held, so that its clock gate does not wait for m_wb_tready either.
   logic                        wb_stage_valid;
   logic [BEAT_BITS-1:0]        wb_stage_data;
   logic                        wb_stage_last;
@@ -70,14 +71,14 @@ module hcb_egress
   logic                        wb_hand;
   logic                        wb_out_free;
   logic                        wb_out_load;
-  logic                        wb_skid_load;
+  logic                        wb_skid_keep;
   logic                        wb_out_clk;
   logic                        wb_skid_clk;
 
   assign wb_hand = wb_stage_valid & !wb_skid_valid;
   assign wb_out_free = !m_wb_tvalid | m_wb_tready;
   assign wb_out_load = wb_out_free & (wb_skid_valid | wb_hand);
-  assign wb_skid_load = !wb_out_free & wb_hand;
+  assign wb_skid_keep = !wb_out_free & wb_hand;
 
   // status answers are not sent on write-back, and pass only with the stage, skid and output empty
   assign wb_available = wb_load != write_pointer;
@@ -101,7 +102,7 @@ module hcb_egress
 
   hcb_clock_gate u_wb_skid_gate (
     .clk       (clk),
-    .enable    (wb_skid_load),
+    .enable    (wb_hand),
     .scan_en   (scan_en),
     .gated_clk (wb_skid_clk)
   );
@@ -171,7 +172,7 @@ module hcb_egress
         wb_stage_valid <= 1'b0;
       end
 
-      if (wb_skid_load) begin
+      if (wb_skid_keep) begin
         wb_skid_valid <= 1'b1;
       end else if (wb_out_free) begin
         wb_skid_valid <= 1'b0;
