@@ -43,4 +43,5 @@ registers:
 The repair ended at -11.4 ps, and the paths above appeared only in the
 report after detailed placement and its improvement step. Why they grew
 there was not looked into. The flag was left free again, and the strip
-holds what it held in top-15. The routability forecast was not read.
+holds what it held in top-15. The forecast of a first detailed route
+gave 59,401 violations (57,512 in top-15).
