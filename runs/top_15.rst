@@ -76,3 +76,6 @@ not built this time. The worst ``scan_en`` path now has 973 ps of slack, so
 that failure came from the placement and repair of that run and not from
 the design. The net has no buffering of its own in the layout scripts, so
 it may come back.
+
+A second run of the same netlist and scripts, after top-16, gave the same
+figures in both modes.
