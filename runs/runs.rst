@@ -265,6 +265,36 @@ their figures are marked so.
      - not routed
      - 21,686 (movable)
      - 2e01226 with the drain FIFO held mid-band (dropped)
+   * - `top-14 <top_14.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -32.4
+     - -359
+     - -8.2
+     - 2
+     - not routed
+     - 21,640 (83.8%)
+     - 3d62008
+   * - `top-15 <top_15.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -1.8
+     - -1.8
+     - -8.2
+     - 1
+     - not routed
+     - 21,518 (83.7%)
+     - 3b97d14
+   * - `top-16 <top_16.rst>`_
+     - ``kippen_hcb``
+     - detailed placement
+     - -217.2
+     - -2,450
+     - -8.3
+     - 134
+     - not routed
+     - 21,767 (83.9%)
+     - 3b97d14 with the skid flag held in the north strip (dropped)
    * - `check-02 <check_02.rst>`_
      - both
      - detailed placement
