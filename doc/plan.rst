@@ -413,6 +413,15 @@ The FIFO is 8,192 flip-flops and two 512-bit 16-to-1 read multiplexers,
 which accounts for the estimate of about 13,000 cells. It sits at the
 center, beside ``hcb_readout``.
 
+The write-back outputs lie about 420 um away at the north edge, too far for
+one cycle after the read multiplexer. The write-back read is therefore
+registered once beside the FIFO, and a skid register beside the ``m_wb``
+output register holds a beat while ``m_wb_tready`` is low. The stage hands a
+beat on only while the skid is empty, so no path runs from ``m_wb_tready``
+back to the FIFO. ``m_wb`` runs one cycle behind ``m_dec``, and an entry is
+freed only when its beat has been transferred on ``m_wb``, so the slip
+between the streams stays within the FIFO's 16 beats.
+
 Prior buffer
 ~~~~~~~~~~~~
 
