@@ -703,7 +703,7 @@ from measured area, with the slice at 63%.
    * - slice outline
      - 194 x 182 um
    * - band (west arm, center, east arm)
-     - 468 x 60 um across the die
+     - 468 x 80 um across the die
    * - north arm, between the two north slices
      - 80 x 182 um, holding the prior buffer
    * - channel between the south slices
@@ -711,19 +711,29 @@ from measured area, with the slice at 63%.
    * - strips beside the south slices, at the west and east edges
      - 34 um
    * - die
-     - 468 x 424 um
+     - 468 x 444 um
 
 The slice outline holds 16 banks of 16.72 x 42 um (702.24 um2 each) and
 60,000 cells at about 0.17 um2, which fill 21,436 of its 35,308 um2, or 60.7%
 before the clock tree and repair. At 63% there is room for about 4,700 more
 cells. The aspect ratio is 1.07. Across the die, 34 + 194 + 12 + 194 + 34 =
-468 um in the south and 194 + 80 + 194 = 468 um in the north, and 182 + 60 +
-182 = 424 um from south to north.
+468 um in the south and 194 + 80 + 194 = 468 um in the north, and 182 + 80 +
+182 = 444 um from south to north.
 
-The top owns 57,200 um2 of the die. Its four prior macros (33.25 x 84 um
-each) take 11,172 um2 and its logic about 8,200 um2 (estimate), so its area
-is set by the macros and the routing of the arms, not by a utilization
-figure.
+The band was first planned at 60 um, for a top of about 8,200 um2 of logic.
+The synthesized top is about three times that, and its first placement at
+60 um (top-06) was 90% full with 64,876 tracks of overflow. The band is
+therefore sized from the measured area. The top's cells took about
+21,600 um2 when placed (top-12): 17,600 um2 from synthesis, 2,230 um2 from
+the scan flops that replace 30,500 plain ones, and the rest in taps and slew
+repair. With a band of height h the top's free area is 468 x (364 + h) um2
+less the 152,404 um2 of the four slices and the four prior macros. About
+6,900 um2 of that cannot take cells (2 um halos and the blocked channel
+between the south slices). Placing at 45% of the usable area leaves about
+10% for the tree and hold buffers and the rest for the routes across the
+band to 2,736 slice pins and 2,102 ports, which needs about 47,900 um2
+usable, so h of at least 78.7 um, rounded to 80 um. The top then places at
+about 46% of its usable area.
 
 Placement
 ~~~~~~~~~
