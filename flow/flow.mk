@@ -162,3 +162,4 @@ slice-layout: $(LAYOUT)/hcb_slice/reports/layout_summary.txt $(LAYOUT)/hcb_slice
 slice-route: $(LAYOUT)/hcb_slice/reports/11_detail_route_summary.txt
 slice-final: $(LAYOUT)/hcb_slice/reports/14_final_summary.txt $(LAYOUT)/hcb_slice/reports/layout.png slice-views
 top-layout: $(LAYOUT)/kippen_hcb/reports/layout_summary.txt $(LAYOUT)/kippen_hcb/reports/placement.png
+-include flow/top.mk

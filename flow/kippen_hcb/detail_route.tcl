@@ -1,0 +1,3 @@
+set modes {func shift}
+
+source [file dirname [info script]]/../detail_route.tcl
