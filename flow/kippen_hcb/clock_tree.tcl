@@ -177,8 +177,10 @@ while {[llength $front]} {
 puts "clock tree: building on [llength $tree_nets] nets"
 set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# Only the root nets get the tree's wider spacing. The slices cover most of the core, so the
+# tree builder would otherwise give it to every level, and the band cannot route that.
 set tree_options [list -buf_list $tree_buffers -sink_clustering_size 40 -sink_clustering_max_diameter 40 \
-  {*}[tree_bound_options 30 50]]
+  -apply_ndr root_only {*}[tree_bound_options 30 50]]
 clock_tree_synthesis -clk_nets [lrange $tree_nets 1 end] {*}$tree_options
 clock_tree_synthesis -clk_nets [lindex $tree_nets 0] -root_buf BUFx24_ASAP7_75t_SL {*}$tree_options
 
