@@ -167,3 +167,4 @@ slice-route: $(LAYOUT)/hcb_slice/reports/11_detail_route_summary.txt
 slice-final: $(LAYOUT)/hcb_slice/reports/14_final_summary.txt $(LAYOUT)/hcb_slice/reports/layout.png \
   $(SLICE_FINAL)/hcb_slice.def slice-views
 top-layout: $(LAYOUT)/kippen_hcb/reports/layout_summary.txt $(LAYOUT)/kippen_hcb/reports/placement.png
+-include flow/top.mk
