@@ -1,46 +1,84 @@
 #!/usr/bin/env bash
-# every step of the landing checks, in order; a step that cannot run fails
+# every step of the landing checks; independent chains run side by side, and a step that cannot run fails
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=""
+rm -f "$out"/*.status
 
 step() {
   local name=$1
   shift
-  local log="$out/$name.log"
   local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "PASS  $name ($((SECONDS - start)) s)" > "$out/$name.status"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL  $name ($((SECONDS - start)) s)"
-    tail -25 "$log"
+    echo "FAIL  $name ($((SECONDS - start)) s)" > "$out/$name.status"
+    return 1
   fi
-  grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' "$log" | head -40 || true
 }
 
-# sign-off's function checks at each level
-step lock signoff lock
-step slice-function signoff run signoff/hcb_slice.toml --only lock,design,bench --out "$out/slice_function"
-step top-function signoff run signoff/kippen_hcb.toml --only lock,design,bench --out "$out/top_function"
+# checks of the routed layout that the sign-off command makes: legal macros, connected supplies,
+# routed nets without DRC, and slack in every mode and corner
+layout_checks=macros,grid,routing,slack
 
-# the flow at full size, slice first, then the top on the slice's views
-step slice-synthesis make synth-slice
-step slice-layout make slice-layout
-step slice-early signoff run signoff/hcb_slice.toml --early build/layout/hcb_slice/7_detail_place.def --out "$out/slice_early"
-step top-synthesis make synth-top
-step top-layout make top-layout
-step top-early signoff run signoff/kippen_hcb.toml --early build/layout/kippen_hcb/7_detail_place.def --out "$out/top_early"
+function_checks() {
+  step lock signoff lock
+  step slice-function signoff run signoff/hcb_slice.toml --only lock,design,bench --out "$out/slice_function"
+  step top-function signoff run signoff/kippen_hcb.toml --only lock,design,bench --out "$out/top_function"
+}
 
-# floorplan and scan targets on the placed layouts
-step floorplan-check make check-floorplan
+slice_checks() {
+  step slice-early signoff run signoff/hcb_slice.toml --early build/layout/hcb_slice/7_detail_place.def \
+    --out "$out/slice_early"
+  step slice-routed signoff run signoff/hcb_slice.toml --only $layout_checks --out "$out/slice_routed"
+  step slice-equivalence make equiv-slice
+}
 
-echo "failed steps:${failures:- none}"
+top_checks() {
+  step top-early signoff run signoff/kippen_hcb.toml --early build/layout/kippen_hcb/7_detail_place.def \
+    --out "$out/top_early" &
+  step top-equivalence bash -c "make build/checks/placed/kippen_hcb.v && make equiv-top TOP_EQUIV_NETLIST=build/checks/placed/kippen_hcb.v" &
+  wait
+}
+
+# the flow at full size: the slice through detailed routing to its final views, then the top on
+# them as far as it goes (placement; its global route does not finish yet)
+layout_chain() {
+  step slice-synthesis make synth-slice || return
+  step slice-layout make slice-final || return
+  slice_checks &
+  step top-synthesis make synth-top || { wait; return; }
+  step top-layout make top-layout || { wait; return; }
+  top_checks
+  wait
+
+  # make is not run twice at once on the same stages, so the floorplan check comes last
+  step floorplan-check make check-floorplan
+}
+
+function_checks &
+layout_chain &
+wait
+
+passed=0
+failed=0
+for name in lock slice-function top-function slice-synthesis slice-layout slice-early slice-routed \
+  slice-equivalence top-synthesis top-layout top-early top-equivalence floorplan-check; do
+  if [ -f "$out/$name.status" ]; then
+    cat "$out/$name.status"
+  else
+    echo "FAIL  $name (not run, an earlier step failed)"
+    echo "FAIL  $name" > "$out/$name.status"
+  fi
+  if grep -q '^PASS' "$out/$name.status"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    [ -f "$out/$name.log" ] && tail -25 "$out/$name.log"
+  fi
+  [ -f "$out/$name.log" ] && { grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' "$out/$name.log" | head -40 || true; }
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
