@@ -3,6 +3,15 @@ design = "design.json"
 
 [files]
 synth = "build/kippen_hcb/synth/synth.v"
+def = "build/layout/kippen_hcb/final/kippen_hcb.def"
+gds = "build/kippen_hcb/views/kippen_hcb.gds"
+
+# scan is added by the layout, so the synthesized netlist and the RTL have none of it
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the clock gates' test enable are added by the layout"
 
 [[mode]]
 name = "func"
@@ -23,4 +32,5 @@ model = ["tb/models/fakeram7_256x256.sv"]
 [[macro]]
 name = "hcb_slice"
 lef = "build/hcb_slice/views/hcb_slice.lef"
+gds = "build/hcb_slice/views/hcb_slice.gds"
 lib = { slow = "build/hcb_slice/views/hcb_slice_slow.lib", typical = "build/hcb_slice/views/hcb_slice_typical.lib", fast = "build/hcb_slice/views/hcb_slice_fast.lib" }
