@@ -6,6 +6,7 @@ port, source, target = sys.argv[1:4]
 text = open(source).read()
 head, separator, body = text.partition(");")
 head, count = re.subn(r"\n\s*%s,?" % re.escape(port), "", head)
+head = re.sub(r",\s*$", "", head)
 declaration = re.compile(r"output\s+(\[[^\]]+\]\s+)?%s\s*;" % re.escape(port))
 body, declared = declaration.subn(lambda match: "wire %s%s_cut;" % (match.group(1) or "", port), body, count=1)
 if count != 1 or declared != 1:

@@ -38,7 +38,7 @@ for flavour in LVT SLVT; do
     libs="$libs $(ls $LIB_DIR/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib*)"
   done
 done
-libs="$libs $macro_libs"
+libs="$libs $(realpath $macro_libs)"
 lib_args=""
 for lib in $libs; do
   lib_args="$lib_args --lib $lib"
