@@ -924,9 +924,13 @@ slice lies far below the 110,000 cells that one sign-off run fits and fewer
 banks would only make it smaller. The first synthesis of the whole top
 (commit ea974cd) has 130,274 cells, of which 33,816 are flops, against the
 estimate of 35,000 plus the drain FIFO. Most of the excess, about 96,000
-cells, is in the write datapath from ``hcb_ingress`` to ``hcb_crossbar``,
-which is being reworked with the same boundary. No function is cut or padded
-to approach either estimate.
+cells, was in the write datapath from ``hcb_ingress`` to ``hcb_crossbar``.
+That datapath was reworked with the same boundary (per-slice lanes and
+ranked pass words, registers held inverted because the kit's flip-flops have
+an inverted output only), and the top now has 101,763 cells (commit
+3b97d14), under the 105,000 that sign-off allows for it. The slice has
+40,725 (commit e8d1058). No function is cut or padded to approach either
+estimate.
 
 Estimates
 ---------
