@@ -4,7 +4,7 @@ TOP_LAYOUT := $(LAYOUT)/kippen_hcb
 TOP_FINAL := $(TOP_LAYOUT)/final
 TOP_HANDOFF_DIR := $(BUILD)/kippen_hcb/views
 
-# the top's late stages set their own settings and run the shared scripts
+# the top's late stages set their own settings and run the common scripts
 $(TOP_LAYOUT)/8_clock_tree.key: tools/clock_tree.tcl $(SLICE_VIEW_FILES)
 $(TOP_LAYOUT)/9_tree_repair.key: flow/tree_repair.tcl
 $(TOP_LAYOUT)/10_global_route.key: flow/global_route.tcl
