@@ -1,7 +1,6 @@
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/../../tools/clock_tree.tcl
 load_stage 7_detail_place
-plain_names
 
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
 estimate_parasitics -placement
