@@ -1,11 +1,11 @@
 set design kippen_hcb
 
 # outline
-set die_area {0 0 468 444}
-set band_height 80.0
-set south_strip 34.0
-set north_arm_width 80.0
-set prior_channel 12.0
+set die_area {0 0 476 464}
+set band_height 100.0
+set south_strip 38.0
+set north_arm_width 88.0
+set prior_channel 20.0
 
 # layers
 set bottom_layer M2
@@ -25,17 +25,18 @@ set macro_halo 2.0
 set macro_lefs [list $platform/lef/fakeram7_256x256.lef $::env(SLICE_LEF)]
 set macro_libs [dict create \
   ss [list $platform/lib/NLDM/fakeram7_256x256.lib $::env(SLICE_LIB_SLOW)] \
-  ff [list $platform/lib/NLDM/fakeram7_256x256.lib $::env(SLICE_LIB_FAST)]]
+  ff [list $platform/lib/NLDM/fakeram7_256x256.lib $::env(SLICE_LIB_FAST)] \
+  tt [list $platform/lib/NLDM/fakeram7_256x256.lib $::env(SLICE_LIB_TYPICAL)]]
 
 # pins by interface: edge, layers, span along the edge in um
 set clock_port clk
 set pin_plan {
-  {s_llr_*}          west  {M4 M6} {186 258}
-  {m_dec_*}          east  {M4 M6} {186 258}
-  {s_prior_*}        north {M5}    {195 273}
-  {m_wb_*}           north {M7}    {195 273}
+  {s_llr_*}          west  {M4 M6} {190 274}
+  {m_dec_*}          east  {M4 M6} {190 274}
+  {s_prior_*}        north {M5}    {199 277}
+  {m_wb_*}           north {M7}    {199 277}
   {rst_n}            south {M5}    {12 14}
-  {scan_*}           south {M5}    {229 239}
+  {scan_*}           south {M5}    {233 243}
 }
 set clock_location {17 0}
 
@@ -46,6 +47,24 @@ set place_density 0.65
 set north_strip_cells {u_egress.m_wb_* u_egress.u_wb_gate* u_prior_buffer.port_* u_prior_buffer.u_port_gate*}
 set north_strip_ports {m_wb_* s_prior_*}
 
+# prior write registers, held in the channel between the prior macros with the cells that drive
+# the macros' write pins
+set prior_channel_cells {u_prior_buffer.input_data* u_prior_buffer.even_data* u_prior_buffer.u_input_gate*
+  u_prior_buffer.u_even_gate*}
+set prior_channel_pins {wd_in*}
+
 # scan
 set scan_chains 4
 set scan_edge south
+
+# clock gates ahead of their branches
+# Behind the tree a clock gate's clock pin comes about 80 ps before its registers, which is the
+# depth of the branch that it drives. Placement times ideal clocks, so its timing-driven steps
+# see the gates that much earlier, and the registers where they are.
+set gate_lead 80.0
+proc model_gate_lead {} {
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*"]
+  set_clock_latency 0.0 [all_registers -edge_triggered -clock_pins]
+  set_clock_latency -$::gate_lead [get_pins -of_objects $gates -filter "name == CLK"]
+  puts "clock gates ahead of their branches: [llength $gates] gates at -$::gate_lead ps"
+}

@@ -88,6 +88,20 @@ foreach name $priors {
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# prior channel
+# The write data of the prior buffer is registered twice and then merged for the macros' 1,024
+# write pins, which face the channel between the columns. Left to itself, the placer put those
+# registers in the band, so that every prior bit crossed the arm's edge down and up again, and
+# global route found 3,113 nets for 2,142 tracks there. The registers and the merge are held in
+# the channel, and only read data, write-back data and control cross the edge.
+set channel_region [odb::dbRegion_create $block prior_channel]
+$channel_region setRegionType INCLUSIVE
+odb::dbBox_create $channel_region \
+  [ord::microns_to_dbu [expr {[lindex $column_x 0] + $prior_width + $macro_halo}]] [ord::microns_to_dbu $band_top] \
+  [ord::microns_to_dbu [expr {[lindex $column_x 1] - $macro_halo}]] \
+  [ord::microns_to_dbu [expr {$band_top + 2 * $prior_height}]]
+odb::dbGroup_create $channel_region prior_channel
+
 # channel between the south slices
 # It carries the scan ports and the wires of the south slices' inner pins. Cells placed in it
 # can only leave it through its mouth at the band, so global placement puts none there. The

@@ -1,50 +1,79 @@
 source [file dirname [info script]]/../common.tcl
 load_stage 4_scan_swap
+model_gate_lead
 
-# north port registers into their region
-# Their output inverters and the cells on the port nets join them, so that the region holds the
-# whole way from each register to its pin.
+# registers into their regions
+# Their output inverters join them, so that a region holds the whole way from each register to
+# its pin: the cells on the port nets for the north strip, and the drivers of the macros' write
+# pins for the prior channel.
 set block [ord::get_db_block]
-set strip_group [$block findGroup north_strip]
-set members {}
-foreach pattern $north_strip_cells {
-  foreach cell [get_cells $pattern] {
-    set inst [$block findInst [get_full_name $cell]]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    dict set members [$inst getName] $inst
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+proc region_members {patterns} {
+  set members {}
+  foreach pattern $patterns {
+    foreach cell [get_cells -quiet $pattern] {
+      set inst [$::block findInst [get_full_name $cell]]
+      if {[[$inst getMaster] isBlock]} {
         continue
       }
-      foreach load [$net getITerms] {
-        set other [$load getInst]
-        if {[string match INV* [[$other getMaster] getName]]} {
-          dict set members [$other getName] $other
+      dict set members [$inst getName] $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          set other [$load getInst]
+          if {[string match INV* [[$other getMaster] getName]]} {
+            dict set members [$other getName] $other
+          }
         }
       }
     }
   }
+  return $members
 }
+
+set strip_members [region_members $north_strip_cells]
 foreach port [get_ports $north_strip_ports] {
   set net [[$block findBTerm [get_full_name $port]] getNet]
   foreach iterm [$net getITerms] {
     set other [$iterm getInst]
     if {![[$other getMaster] isBlock]} {
-      dict set members [$other getName] $other
+      dict set strip_members [$other getName] $other
     }
   }
 }
-dict for {name inst} $members {
-  $strip_group addInst $inst
+
+set channel_members [region_members $prior_channel_cells]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $prior_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match $prior_channel_pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      set other [$driver getInst]
+      if {[$driver isOutputSignal] && ![[$other getMaster] isBlock]} {
+        dict set channel_members [$other getName] $other
+      }
+    }
+  }
 }
-set fenced [dict size $members]
-if {$fenced == 0} {
-  error "no cells for the north strip region"
+
+foreach {name members} [list north_strip $strip_members prior_channel $channel_members] {
+  if {[dict size $members] == 0} {
+    error "no cells for the region $name"
+  }
+  set group [$block findGroup $name]
+  dict for {member inst} $members {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+  }
+  puts "region $name: [dict size $members] cells"
 }
-puts "north strip region: $fenced cells"
 
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
 global_placement -timing_driven -density $place_density
