@@ -41,7 +41,7 @@ flow_env_hcb_slice = LEVEL=hcb_slice WORK=$(LAYOUT)/hcb_slice THREADS=$(FLOW_THR
 flow_env_kippen_hcb = LEVEL=kippen_hcb WORK=$(LAYOUT)/kippen_hcb THREADS=$(FLOW_THREADS) \
   NETLIST=$(TOP_NETLIST) SDC=constraints/kippen_hcb/func.sdc \
   SLICE_LEF=$(SLICE_VIEWS)/hcb_slice.lef SLICE_LIB_SLOW=$(SLICE_VIEWS)/hcb_slice_slow.lib \
-  SLICE_LIB_FAST=$(SLICE_VIEWS)/hcb_slice_fast.lib
+  SLICE_LIB_FAST=$(SLICE_VIEWS)/hcb_slice_fast.lib SLICE_LIB_TYPICAL=$(SLICE_VIEWS)/hcb_slice_typical.lib
 
 # inputs besides the scripts, by level and stage
 inputs_hcb_slice_1_floorplan := $(SLICE_NETLIST)

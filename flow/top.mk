@@ -49,6 +49,26 @@ $(TOP_LAYOUT)/reports/layout.png: $(TOP_LAYOUT)/14_final.key scripts/picture.tcl
 	  || (tail -20 $(TOP_LAYOUT)/picture_final.log; exit 1)
 	convert $@ -resize 800x -colors 64 $(TOP_LAYOUT)/reports/layout_small.png
 
-top-views: $(TOP_HANDOFF_DIR)/kippen_hcb.gds $(TOP_HANDOFF)
+# the top's abstract and timing views, one corner a session, for integration
+$(TOP_LAYOUT)/views.key: flow/kippen_hcb/views.tcl flow/common.tcl flow/kippen_hcb/config.tcl \
+  $(wildcard constraints/kippen_hcb/*.sdc) $(TOP_LAYOUT)/14_final.key FORCE
+	$(content_key)
+
+$(TOP_HANDOFF_DIR)/kippen_hcb.lef: $(TOP_LAYOUT)/views.key | $(TOP_LAYOUT)/14_final.odb
+	@mkdir -p $(@D)
+	$(flow_env_kippen_hcb) VIEWS=$(TOP_HANDOFF_DIR) VIEW_CORNER=abstract $(PNR) -exit flow/kippen_hcb/views.tcl \
+	  > $(TOP_LAYOUT)/views_abstract.log 2>&1 || (tail -20 $(TOP_LAYOUT)/views_abstract.log; exit 1)
+
+$(TOP_HANDOFF_DIR)/kippen_hcb_%.lib: $(TOP_LAYOUT)/views.key | $(TOP_LAYOUT)/14_final.odb
+	@mkdir -p $(@D)
+	$(flow_env_kippen_hcb) VIEWS=$(TOP_HANDOFF_DIR) VIEW_CORNER=$(if $(filter slow,$*),ss,$(if $(filter typical,$*),tt,ff)) \
+	  $(PNR) -exit flow/kippen_hcb/views.tcl > $(TOP_LAYOUT)/views_$*.log 2>&1 || (tail -20 $(TOP_LAYOUT)/views_$*.log; exit 1)
+
+# the final DEF with instance names escaped as OpenROAD keeps them, for the sign-off command
+$(TOP_FINAL)/kippen_hcb.def: $(TOP_LAYOUT)/14_final.key flow/openroad_def.py | $(TOP_LAYOUT)/14_final.odb
+	$(PYTHON) flow/openroad_def.py $(TOP_LAYOUT)/14_final.def $@
+
+top-views: $(TOP_HANDOFF_DIR)/kippen_hcb.gds $(TOP_HANDOFF) $(TOP_HANDOFF_DIR)/kippen_hcb.lef \
+  $(foreach corner,slow typical fast,$(TOP_HANDOFF_DIR)/kippen_hcb_$(corner).lib)
 top-route: $(TOP_LAYOUT)/reports/11_detail_route_summary.txt
-top-final: $(TOP_LAYOUT)/reports/14_final_summary.txt $(TOP_LAYOUT)/reports/layout.png top-views
+top-final: $(TOP_LAYOUT)/reports/14_final_summary.txt $(TOP_LAYOUT)/reports/layout.png $(TOP_FINAL)/kippen_hcb.def top-views

@@ -47,7 +47,7 @@ $(CHECKS)/cells/asap7_%.v: $(CELL_SOURCES)
 	  -e 's/^\tbuf (\(QN\?\), /\tbuf #0.02 (\1, /' > $@
 
 top_views_env = SLICE_LEF=$(SLICE_VIEWS)/hcb_slice.lef SLICE_LIB_SLOW=$(SLICE_VIEWS)/hcb_slice_slow.lib \
-  SLICE_LIB_FAST=$(SLICE_VIEWS)/hcb_slice_fast.lib
+  SLICE_LIB_FAST=$(SLICE_VIEWS)/hcb_slice_fast.lib SLICE_LIB_TYPICAL=$(SLICE_VIEWS)/hcb_slice_typical.lib
 
 # the project's own checks of a finished layout, after the sign-off command
 own-checks: check-physical check-scan check-xprop check-xprop-netlist latency-table check-flat-timing check-clocks
