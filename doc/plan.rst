@@ -703,22 +703,24 @@ from measured area, with the slice at 63%.
    * - slice outline
      - 194 x 182 um
    * - band (west arm, center, east arm)
-     - 468 x 80 um across the die
+     - 476 x 100 um across the die
    * - north arm, between the two north slices
-     - 80 x 182 um, holding the prior buffer
+     - 88 x 182 um, holding the prior buffer
+   * - channel between the prior macro columns
+     - 20 um
    * - channel between the south slices
      - 12 um
    * - strips beside the south slices, at the west and east edges
-     - 34 um
+     - 38 um
    * - die
-     - 468 x 444 um
+     - 476 x 464 um
 
 The slice outline holds 16 banks of 16.72 x 42 um (702.24 um2 each) and
 60,000 cells at about 0.17 um2, which fill 21,436 of its 35,308 um2, or 60.7%
 before the clock tree and repair. At 63% there is room for about 4,700 more
-cells. The aspect ratio is 1.07. Across the die, 34 + 194 + 12 + 194 + 34 =
-468 um in the south and 194 + 80 + 194 = 468 um in the north, and 182 + 80 +
-182 = 444 um from south to north.
+cells. The aspect ratio is 1.07. Across the die, 38 + 194 + 12 + 194 + 38 =
+476 um in the south and 194 + 88 + 194 = 476 um in the north, and 182 + 100 +
+182 = 464 um from south to north.
 
 The band was first planned at 60 um, for a top of about 8,200 um2 of logic.
 The synthesized top is about three times that, and its first placement at
@@ -732,8 +734,21 @@ less the 152,404 um2 of the four slices and the four prior macros. About
 between the south slices). Placing at 45% of the usable area leaves about
 10% for the tree and hold buffers and the rest for the routes across the
 band to 2,736 slice pins and 2,102 ports, which needs about 47,900 um2
-usable, so h of at least 78.7 um, rounded to 80 um. The top then places at
-about 46% of its usable area.
+usable, so h of at least 78.7 um, rounded to 80 um.
+
+Routing then set the band and the arm. Behind the tree and its repair, a
+band of 80 um overflowed global route by 74,925 tracks (top-17), and the
+router counted 3,704 nets across the west half of the band for 3,199
+tracks. The band is therefore 100 um. The north arm carries the read data
+of the prior macros (1,024 bits), the write-back stream (512) and their
+control across its edge to the band, and only M5 and M7 cross that edge
+above the macros. At 80 um the router counted 2,142 tracks there (top-19).
+The prior buffer's write path (1,024 registers and 512 merge cells) is
+therefore held in the channel between the macro columns, next to the
+macros' write pins, so that the prior stream does not cross the edge at
+all. Those cells and the leaves of their clock tree need about 16 um of
+rows beside the macros' 2 um halos, so the channel is 20 um and the arm
+33.25 + 20 + 33.25 = 86.5 um, rounded to 88 um.
 
 Placement
 ~~~~~~~~~
@@ -749,10 +764,15 @@ pin edge. Each bank's queue and read-modify-write logic sits beside it, and
 the read multiplexer is a tree along the channels.
 
 The prior macros stand in the north arm in two columns of two, ``MY`` in the
-west column and ``R0`` in the east, so that their pins face a 12 um channel
-between them, where the prior stream enters. Two columns take 33.25 + 12 +
-33.25 = 78.5 um of the 80 um arm, which leaves 0.75 um beside each north
-slice, and two macros take 168 um of its 182 um height. Keeping them out of the center leaves it to the crossbar, allocator,
+west column and ``R0`` in the east, so that their pins face a 20 um channel
+between them, where the prior stream enters. Two columns take 33.25 + 20 +
+33.25 = 86.5 um of the 88 um arm, which leaves 0.75 um beside each north
+slice, and two macros take 168 um of its 182 um height. The prior buffer's
+write registers and the cells that drive the macros' write pins are placed
+in that channel, and the port registers of both north streams in the strip
+above the macros. Both are held there by placement regions during global
+placement only, because cells added later, such as clock and repair
+buffers, belong to no region and would otherwise be kept out of those rows. Keeping them out of the center leaves it to the crossbar, allocator,
 tracker, readout, drain FIFO and the slice port registers. Ingress registers
 sit at the west pins and egress registers at the east pins.
 
@@ -764,22 +784,22 @@ sit at the west pins and egress registers at the east pins.
      - Length of the top's edge
    * - west
      - ``s_llr`` (516)
-     - 242 um (strip and band)
+     - 282 um (strip and band)
    * - north
      - ``s_prior`` (524) and ``m_wb`` (531)
-     - 80 um (north arm)
+     - 88 um (north arm)
    * - east
      - ``m_dec`` (531)
-     - 242 um (strip and band)
+     - 282 um (strip and band)
    * - south
      - ``rst_n`` and scan (42)
-     - 80 um (strips and channel)
+     - 88 um (strips and channel)
    * - south-west corner
      - ``clk``
      -
 
 The north edge is the dense one. Its 1,055 pins need M5 and M7 at every
-second track (1,458 places on 80 um).
+second track (1,604 places on 88 um).
 
 Clock tree
 ~~~~~~~~~~
