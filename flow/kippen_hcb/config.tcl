@@ -25,8 +25,7 @@ set macro_halo 2.0
 set macro_lefs [list $platform/lef/fakeram7_256x256.lef $::env(SLICE_LEF)]
 set macro_libs [dict create \
   ss [list $platform/lib/NLDM/fakeram7_256x256.lib $::env(SLICE_LIB_SLOW)] \
-  ff [list $platform/lib/NLDM/fakeram7_256x256.lib $::env(SLICE_LIB_FAST)] \
-  tt [list $platform/lib/NLDM/fakeram7_256x256.lib $::env(SLICE_LIB_TYPICAL)]]
+  ff [list $platform/lib/NLDM/fakeram7_256x256.lib $::env(SLICE_LIB_FAST)]]
 
 # pins by interface: edge, layers, span along the edge in um
 set clock_port clk

@@ -19,6 +19,7 @@ foreach group [$block getGroups] {
   }
 }
 
+
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
 estimate_parasitics -placement
 repair_design
