@@ -6,6 +6,9 @@ set band_height 100.0
 set south_strip 38.0
 set north_arm_width 88.0
 set prior_channel 20.0
+# The lower macro's clock pin lies 0.19 um below its top edge, and its access wire broke the M4
+# spacing to the upper macro's blockage when the two abutted.
+set prior_gap 1.0
 
 # layers
 set bottom_layer M2

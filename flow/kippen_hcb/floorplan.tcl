@@ -79,7 +79,7 @@ if {[llength $priors] != 4} {
 set index 0
 foreach name $priors {
   set column [expr {$index % 2}]
-  set y [expr {$band_top + ($index / 2) * $prior_height}]
+  set y [expr {$band_top + ($index / 2) * ($prior_height + $prior_gap)}]
   place_macro -macro_name $name -location [list [lindex $column_x $column] $y] \
     -orientation [lindex $prior_orients $column]
   [$block findInst $name] setPlacementStatus FIRM
@@ -99,7 +99,7 @@ $channel_region setRegionType INCLUSIVE
 odb::dbBox_create $channel_region \
   [ord::microns_to_dbu [expr {[lindex $column_x 0] + $prior_width + $macro_halo}]] [ord::microns_to_dbu $band_top] \
   [ord::microns_to_dbu [expr {[lindex $column_x 1] - $macro_halo}]] \
-  [ord::microns_to_dbu [expr {$band_top + 2 * $prior_height}]]
+  [ord::microns_to_dbu [expr {$band_top + 2 * $prior_height + $prior_gap}]]
 odb::dbGroup_create $channel_region prior_channel
 
 # channel between the south slices
@@ -122,7 +122,7 @@ set strip_region [odb::dbRegion_create $block north_strip]
 $strip_region setRegionType INCLUSIVE
 odb::dbBox_create $strip_region \
   [ord::microns_to_dbu [expr {[lindex $column_x 0] + $macro_halo}]] \
-  [ord::microns_to_dbu [expr {$band_top + 2 * $prior_height + $macro_halo}]] \
+  [ord::microns_to_dbu [expr {$band_top + 2 * $prior_height + $prior_gap + $macro_halo}]] \
   [ord::microns_to_dbu [expr {[lindex $column_x 1] + $prior_width - $macro_halo}]] [ord::microns_to_dbu $core_y1]
 odb::dbGroup_create $strip_region north_strip
 
