@@ -9,8 +9,10 @@ set block [ord::get_db_block]
 # missed hold by a few ps each. Each chain keeps its flops and ports, and now runs through its
 # flops one leaf net after another, in the same snake order by location, leaves by their
 # centre and flops within a leaf by their own place.
-# Each load on a net that a chain passes through, as {pin kind flop}: the pin on the net itself,
-# and where buffers lead it, a scan input (si), a scan output (port) or anything else.
+
+# Each load on a net that a chain passes through, as {pin kind port}: the pin on the net itself,
+# and where buffers lead it, a scan input (si) with its flop, a scan output (port) with its
+# port, or anything else.
 proc scan_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -31,12 +33,34 @@ proc scan_loads {net} {
   }
   foreach bterm [$net getBTerms] {
     if {[string match {scan_out\[*\]} [$bterm getName]]} {
-      lappend loads [list $bterm port ""]
+      lappend loads [list $bterm port $bterm]
     } else {
       lappend loads [list $bterm other ""]
     }
   }
   return $loads
+}
+
+# The pin to move onto a chain's new last flop: the scan output itself, or the input of the
+# buffers in front of it as far back as they drive nothing else. A buffer that also drives
+# functional loads stays on its net.
+proc output_pin {bterm} {
+  set pin $bterm
+  set net [$bterm getNet]
+  while {1} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads != 1 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $pin
+    }
+    set pin [[$driver getInst] findITerm A]
+    set net [$pin getNet]
+  }
 }
 
 proc snake_key {x y band} {
@@ -63,11 +87,11 @@ foreach entry [lsort -dictionary -index 0 $scan_inputs] {
   while {1} {
     set next ""
     foreach load [scan_loads $net] {
-      lassign $load pin kind flop
+      lassign $load pin kind target
       if {$kind eq "si"} {
-        set next $flop
+        set next $target
       } elseif {$kind eq "port" && [llength $flops] > 0} {
-        set output $pin
+        set output [output_pin $target]
       }
     }
     if {$next eq ""} {
