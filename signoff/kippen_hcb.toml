@@ -34,3 +34,18 @@ name = "hcb_slice"
 lef = "build/hcb_slice/views/hcb_slice.lef"
 gds = "build/hcb_slice/views/hcb_slice.gds"
 lib = { slow = "build/hcb_slice/views/hcb_slice_slow.lib", typical = "build/hcb_slice/views/hcb_slice_typical.lib", fast = "build/hcb_slice/views/hcb_slice_fast.lib" }
+
+# the external reset, released through the two-stage synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.sync_rst_n"]
+reason = "rst_n is asynchronous; it clears both stages at once and is released through two flops on clk"
+
+# the slices' own chains, passed through from the top's scan inputs
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_ne.scan_in", "u_slice_nw.scan_in", "u_slice_se.scan_in", "u_slice_sw.scan_in"]
+modes = ["func"]
+reason = "in func scan_en is held low, so no flop of a slice selects its scan input, and the constraints cut setup from scan_in"
