@@ -8,8 +8,8 @@
 CHECKS := $(BUILD)/checks
 
 # each level's final layout, netlist and parasitics
-SLICE_FINAL_DEF ?= $(LAYOUT)/hcb_slice/13_final.def
-TOP_FINAL_DEF ?= $(LAYOUT)/kippen_hcb/13_final.def
+SLICE_FINAL_DEF ?= $(LAYOUT)/hcb_slice/14_final.def
+TOP_FINAL_DEF ?= $(LAYOUT)/kippen_hcb/14_final.def
 SLICE_FINAL_NETLIST ?= $(LAYOUT)/hcb_slice/final/hcb_slice.v
 TOP_FINAL_NETLIST ?= $(LAYOUT)/kippen_hcb/final/kippen_hcb.v
 SLICE_SPEF_slow ?= $(LAYOUT)/hcb_slice/final/hcb_slice_slow.spef
