@@ -120,7 +120,7 @@ $(SLICE_VIEWS)/hcb_slice_%.lib: $(LAYOUT)/hcb_slice/views.key | $(LAYOUT)/hcb_sl
 
 # GDS, the cells' layouts merged into the final DEF by KLayout; the banks have no layout
 SLICE_FINAL := $(LAYOUT)/hcb_slice/final
-$(SLICE_VIEWS)/hcb_slice.gds: $(LAYOUT)/hcb_slice/14_final.key | $(LAYOUT)/hcb_slice/14_final.odb
+$(SLICE_VIEWS)/hcb_slice.gds: $(LAYOUT)/hcb_slice/14_final.key flow/gds_merge.py | $(LAYOUT)/hcb_slice/14_final.odb
 	@mkdir -p $(@D)
 	sed 's|<lef-files>.*</lef-files>||' $(PLATFORM_DIR)/KLayout/asap7.lyt > $(SLICE_FINAL)/asap7.lyt
 	DESIGN=hcb_slice KLAYOUT_TECH=$(SLICE_FINAL)/asap7.lyt GDS_DEF=$(LAYOUT)/hcb_slice/14_final.def \

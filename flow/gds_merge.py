@@ -8,7 +8,14 @@ design = os.environ["DESIGN"]
 tech = db.Technology()
 tech.load(os.environ["KLAYOUT_TECH"])
 options = tech.load_layout_options
-options.lefdef_config.lef_files = os.environ["GDS_LEFS"].split()
+# The reader looks for a relative LEF path from the DEF's folder, and for a block it does not
+# find it places an empty stand-in with a warning only, so every path is made absolute here.
+lefs = [os.path.abspath(name) for name in os.environ["GDS_LEFS"].split()]
+missing = [name for name in lefs if not os.path.isfile(name)]
+if missing:
+    print(f"no LEF at {' '.join(missing)}")
+    sys.exit(1)
+options.lefdef_config.lef_files = lefs
 
 layout = db.Layout()
 layout.read(os.environ["GDS_DEF"], options)

@@ -21,7 +21,7 @@ $(TOP_LAYOUT)/reports/%_summary.txt: $(TOP_LAYOUT)/%.key flow/kippen_hcb/route_r
 
 # GDS, the cells' and the slice's layouts merged into the final DEF; the prior macros and the
 # slice's banks have no layout
-$(TOP_HANDOFF_DIR)/kippen_hcb.gds: $(TOP_LAYOUT)/14_final.key $(SLICE_VIEWS)/hcb_slice.gds | $(TOP_LAYOUT)/14_final.odb
+$(TOP_HANDOFF_DIR)/kippen_hcb.gds: $(TOP_LAYOUT)/14_final.key $(SLICE_VIEWS)/hcb_slice.gds flow/gds_merge.py | $(TOP_LAYOUT)/14_final.odb
 	@mkdir -p $(@D) $(TOP_FINAL)
 	sed 's|<lef-files>.*</lef-files>||' $(PLATFORM_DIR)/KLayout/asap7.lyt > $(TOP_FINAL)/asap7.lyt
 	DESIGN=kippen_hcb KLAYOUT_TECH=$(TOP_FINAL)/asap7.lyt GDS_DEF=$(TOP_LAYOUT)/14_final.def \
