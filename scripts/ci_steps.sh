@@ -36,20 +36,22 @@ slice_checks() {
 }
 
 top_checks() {
-  step top-early signoff run signoff/kippen_hcb.toml --early build/layout/kippen_hcb/7_detail_place.def \
-    --out "$out/top_early" &
-  step top-equivalence bash -c "make build/checks/placed/kippen_hcb.v && make equiv-top TOP_EQUIV_NETLIST=build/checks/placed/kippen_hcb.v" &
+  step top-routed signoff run signoff/kippen_hcb.toml --only $layout_checks --out "$out/top_routed" &
+  step top-equivalence make equiv-top &
   wait
 }
 
 # the flow at full size: the slice through detailed routing to its final views, then the top on
-# them as far as it goes (placement; its global route does not finish yet)
+# them through detailed routing to its own final views
 layout_chain() {
   step slice-synthesis make synth-slice || return
   step slice-layout make slice-final || return
   slice_checks &
   step top-synthesis make synth-top || { wait; return; }
   step top-layout make top-layout || { wait; return; }
+  step top-early signoff run signoff/kippen_hcb.toml --early build/layout/kippen_hcb/7_detail_place.def \
+    --out "$out/top_early" &
+  step top-route make top-final || { wait; return; }
   top_checks
   wait
 
@@ -64,7 +66,7 @@ wait
 passed=0
 failed=0
 for name in lock slice-function top-function slice-synthesis slice-layout slice-early slice-routed \
-  slice-equivalence top-synthesis top-layout top-early top-equivalence floorplan-check; do
+  slice-equivalence top-synthesis top-layout top-early top-route top-routed top-equivalence floorplan-check; do
   if [ -f "$out/$name.status" ]; then
     cat "$out/$name.status"
   else
