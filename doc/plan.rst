@@ -767,12 +767,15 @@ The prior macros stand in the north arm in two columns of two, ``MY`` in the
 west column and ``R0`` in the east, so that their pins face a 20 um channel
 between them, where the prior stream enters. Two columns take 33.25 + 20 +
 33.25 = 86.5 um of the 88 um arm, which leaves 0.75 um beside each north
-slice, and two macros take 168 um of its 182 um height. The prior buffer's
-write registers and the cells that drive the macros' write pins are placed
-in that channel, and the port registers of both north streams in the strip
-above the macros. Both are held there by placement regions during global
-placement only, because cells added later, such as clock and repair
-buffers, belong to no region and would otherwise be kept out of those rows. Keeping them out of the center leaves it to the crossbar, allocator,
+slice, and two macros with a 1 um gap between them take 169 um of its 182 um
+height. The prior buffer's write registers and the cells that drive the
+macros' write pins are placed in that channel, and the port registers of
+both north streams in the strip above the macros. Both are held there by
+placement regions during global placement only, because cells added later,
+such as clock and repair buffers, belong to no region and would otherwise be
+kept out of those rows.
+
+Keeping the macros out of the center leaves it to the crossbar, allocator,
 tracker, readout, drain FIFO and the slice port registers. Ingress registers
 sit at the west pins and egress registers at the east pins.
 

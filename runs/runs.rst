@@ -4,17 +4,18 @@ Layout runs
 Every run below went through the stages in ``flow/`` up to detailed
 placement, with ideal clocks, and was timed at the SS corner (0.63 V,
 100 C) in mode ``func`` with the 5% derates and the uncertainties of the
-SDC. Hold is before any hold repair. Overflow is the global router's count
-of tracks short after its last round, and no run has reached detailed
-routing, so no router DRC count exists yet. Area is the standard-cell area
-(taps included), with the utilization of cells and macros over the core in
-parentheses.
+SDC. Hold is before any hold repair, except in top runs from top-17 on,
+which give it at FF after the repair behind the tree. Overflow is the
+global router's count of tracks short after its last round. Area is the
+standard-cell area (taps included), with the utilization of cells and
+macros over the core in parentheses.
 
-From slice-07 on, slice runs go through detailed routing. Their WNS and TNS
-are then those of the flow's own extraction of the routed layout at SS in
-mode ``func``, hold is the worst of SS and FF, overflow counts tracks over
-the router's real capacity, and DRC is the router's marker count. The
-sign-off command's own figures are in each run's record.
+Slice runs from slice-07 on and top runs from top-22 on go through detailed
+routing. Their WNS and TNS are then those of the flow's own extraction of
+the routed layout at SS in mode ``func``, hold is the worst of SS and FF,
+overflow counts tracks over the router's real capacity, and DRC is the
+router's marker count. The sign-off command's own figures are in each
+run's record.
 
 Up to top-05 the top had no synthesized netlist. Those runs used a stand-in netlist with
 the top's ports, the four ``fakeram7_256x256`` macros, the two-stage reset
@@ -295,6 +296,86 @@ their figures are marked so.
      - not routed
      - 21,767 (83.9%)
      - 3b97d14 with the skid flag held in the north strip (dropped)
+   * - `top-17 <top_17.rst>`_
+     - ``kippen_hcb``
+     - global route
+     - -115.3
+     - -19,013
+     - +4.7
+     - 74,925
+     - not routed
+     - not measured
+     - 6108645 on the placement of top-15
+   * - `top-18 <top_18.rst>`_
+     - ``kippen_hcb``
+     - global route
+     - -187.5
+     - -46,787
+     - -260.3
+     - 41,953
+     - not routed
+     - not measured
+     - band of 100 um, channel rows removed (dropped)
+   * - `top-19 <top_19.rst>`_
+     - ``kippen_hcb``
+     - global route
+     - -68.9
+     - -2,497
+     - +5.7
+     - 40,917
+     - not routed
+     - not measured
+     - soft blockage over the prior channel (dropped)
+   * - `top-20 <top_20.rst>`_
+     - ``kippen_hcb``
+     - tree repair
+     - -274.0
+     - -252,461
+     - -35.0
+     - 15,873 (stopped)
+     - not routed
+     - not measured
+     - prior write path held in a 12 um channel (dropped)
+   * - `top-21 <top_21.rst>`_
+     - ``kippen_hcb``
+     - tree repair (stopped)
+     - -919.4 (before repair)
+     - 
+     - 
+     - 
+     - not routed
+     - not measured
+     - channel of 20 um, die 476 x 464 um (dropped)
+   * - `top-22 <top_22.rst>`_
+     - ``kippen_hcb``
+     - final
+     - -6.6
+     - -11.8
+     - +6.9
+     - 6,083
+     - 2
+     - see record
+     - d000cd0
+   * - `top-23 <top_23.rst>`_
+     - ``kippen_hcb``
+     - final
+     - -5.0
+     - -62.1
+     - +8.0
+     - 5,816
+     - 0
+     - see record
+     - 0a89c51
+   * - `top-24 <top_24.rst>`_
+     - ``kippen_hcb``
+     - final
+     - -5.7
+     - -7.5
+     - +8.0
+     - 5,816
+     - 0
+     - see record
+     - 600ea08
    * - `check-02 <check_02.rst>`_
      - both
      - detailed placement
@@ -345,6 +426,16 @@ their figures are marked so.
      - 
      - 
      - 99e185a
+   * - `check-07 <check_07.rst>`_
+     - both
+     - final
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a7ca1f7
    * - `equiv-01 <equiv_01.rst>`_
      - ``hcb_slice``
      - final
