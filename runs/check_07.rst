@@ -63,3 +63,31 @@ Results on top-22
    * - clock latency and skew across both levels
      - pass: latest 530.9 ps (limit 646), spread 60.9 ps (limit 120) at
        slow; 380.4 ps and 57.2 ps at fast
+
+Results on top-24
+-----------------
+
+The same checks on the layout of top-24, the first without the fault above
+(``make equiv-top`` proves its final netlist equivalent to the RTL with
+``scan_en`` held at 0, in under two minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - physical, top
+     - pass: 24.8% SLVT of 138,659 cells, aspect 1.026, plain channel
+       11.9 um
+   * - scan shift, top with its slices
+     - pass: 20 chains, 101,461 flops
+   * - four-state outputs after reset, final netlists
+     - pass
+   * - flat timing, ``func`` at slow
+     - setup -5.7 ps, TNS -15.7 ps over 10 ends; hold +19.9 ps; 0 drivers
+       with loads missing parasitics, 32 without loads
+   * - flat timing, ``func`` at fast, ``shift`` at both
+     - pass: setup +123.5, +13.6 and +380.0 ps; hold +6.5 ps at fast
+   * - clock latency and skew across both levels
+     - pass: latest 536.2 ps, spread 60.8 ps at slow; 386.0 ps and
+       57.1 ps at fast; slice clock pins 253.9 to 264.1 ps at slow
