@@ -1,8 +1,34 @@
-# settings of the top for repair on the routed layout
+# the top's repair on the routed layout: one round on extracted wires as at the slice, then the
+# router-aware repair loop, which routes and extracts again after each round and undoes a round
+# that loses
+source [file dirname [info script]]/../common.tcl
 set modes {func shift}
-# The repair on extracted wires aims 10 ps past zero, since it left ends 3 to 5 ps short on
-# a few paths of the address and crossbar logic (top-23).
+# The first round aims 10 ps past zero, since it left ends 3 to 5 ps short on a few paths of the
+# address and crossbar logic (top-23).
 set setup_margin 10
 set eco_hold_margin 5
 
-source [file dirname [info script]]/../eco.tcl
+load_scenes 11_detail_route extracted
+file mkdir $work/reports
+report_scenes $work/reports/eco_before.txt
+
+# The repair stopped on price in top-24 with 39,024 um2 free (RSZ-9933), 5.7 ps short on two
+# paths of logic depth; a higher price of period lets it size and buffer further.
+set_opt_config -area_per_period 20
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $work/reports/eco_drc.rpt -verbose 1
+
+# Rerouting moves the last few ps on those paths. The loop closed them from -5.7 to +0.1 ps in
+# a trial on top-24's routed layout; it aims 8 ps further and may run six rounds.
+repair_routed_timing -rounds 6 -setup_margin 8 -hold_margin $eco_hold_margin -all_gains \
+  -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+  -route_args [list -output_drc $work/reports/eco_drc.rpt -verbose 1]
+check_placement
+
+save_stage 12_eco
