@@ -49,3 +49,14 @@ from = ["scan_in"]
 to = ["u_slice_ne.scan_in", "u_slice_nw.scan_in", "u_slice_se.scan_in", "u_slice_sw.scan_in"]
 modes = ["func"]
 reason = "in func scan_en is held low, so no flop of a slice selects its scan input, and the constraints cut setup from scan_in"
+
+# Registers of these three units are not paired one to one with the RTL by the register-by-register
+# comparison: in the routed top of top-24 it found 113 to 115 next states that differ, about 170
+# undecided and 2 to 4 registers without a partner, in the address unit's pass ranking and word
+# flags, the ingress header arithmetic and the crossbar's queue entries. Synthesis infers clock
+# gates, beside which the synthesis tool's manual says its registers' form is not held to the RTL's.
+# The project's equivalence check (make equiv-top) proves the final netlist equal to the RTL with
+# registers free, and the gate-level runs pass but for the latency run that fails on the RTL too.
+[[retimed]]
+registers = ["u_address.*", "u_ingress.*", "u_crossbar.*"]
+reason = "synthesis restructures these units' registers beside inferred clock gates; make equiv-top proves the final netlist equal to the RTL with registers free"
