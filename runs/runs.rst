@@ -376,6 +376,16 @@ their figures are marked so.
      - 0
      - see record
      - 600ea08
+   * - `top-25 <top_25.rst>`_
+     - ``kippen_hcb``
+     - final
+     - +1.6
+     - 0
+     - +7.2
+     - 5,816
+     - 0
+     - see record
+     - 3252b23
    * - `check-02 <check_02.rst>`_
      - both
      - detailed placement
