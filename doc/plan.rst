@@ -692,8 +692,8 @@ Floorplan
 Sizes
 ~~~~~
 
-The sizes below are first estimates. The outlines are fixed at RTL freeze
-from measured area, with the slice at 63%.
+The sizes below were first estimates. The outlines are fixed at RTL freeze
+from measured area, with the slice at no more than 63%.
 
 .. list-table::
    :header-rows: 1
@@ -749,6 +749,38 @@ macros' write pins, so that the prior stream does not cross the edge at
 all. Those cells and the leaves of their clock tree need about 16 um of
 rows beside the macros' 2 um halos, so the channel is 20 um and the arm
 33.25 + 20 + 33.25 = 86.5 um, rounded to 88 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 3b97d14, the last commit that changed
+``rtl/``. From then on an RTL change needs a reason from a report, a review
+or a failing test. The latency run of design review R24 is such a failing
+test, and may still call for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Final cells
+     - Outline
+     - Utilization
+   * - ``hcb_slice``
+     - 40,725
+     - 55,414 (slice-10)
+     - 194 x 182 um
+     - 61.7% of the core (slice-10)
+   * - ``kippen_hcb``
+     - 101,763
+     - 138,760 (top-25)
+     - 476 x 464 um
+     - band 100 um, north arm 88 um, prior channel 20 um
+
+Both outlines stay as derived above. The slice's measured area fills
+61.7% of its 194 x 182 um at slice-10, under the 63% of the
+specification, and the die follows from the slices, the band and the arm
+that global routing sized.
 
 Placement
 ~~~~~~~~~
