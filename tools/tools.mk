@@ -27,20 +27,14 @@ SLICE_SLOW_LIB ?= $(BUILD)/hcb_slice/views/hcb_slice_slow.lib
 SLICE_SYNTH := $(BUILD)/hcb_slice/synth
 TOP_SYNTH := $(BUILD)/kippen_hcb/synth
 
-# the top takes the slice as a black box until its view exists
-ifeq ($(wildcard $(SLICE_SLOW_LIB)),)
-TOP_SOURCES := $(TOP_FILES) $(filter %/hcb_slice.sv,$(SLICE_FILES))
-TOP_BLACKBOX := hcb_slice
-TOP_VIEWS :=
-else
+# The top is synthesized against the slice's slow timing view, which the slice's layout writes.
+# The view is a prerequisite, so a clean build makes the slice first and the top's netlist does
+# not depend on whether the view existed when make started.
 TOP_SOURCES := $(TOP_FILES)
-TOP_BLACKBOX :=
 TOP_VIEWS := $(SLICE_SLOW_LIB)
-endif
 
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 SLICE_HASH := $(call content_hash,$(SLICE_FILES) tools/synth.tcl constraints/hcb_slice/*.sdc) $(SYNTH_VERSION)
-TOP_HASH := $(call content_hash,$(TOP_SOURCES) $(TOP_VIEWS) tools/synth.tcl constraints/kippen_hcb/*.sdc) $(TOP_BLACKBOX) $(SYNTH_VERSION)
 
 synth-slice: $(SLICE_SYNTH)/synth.v
 synth-top: $(TOP_SYNTH)/synth.v
@@ -50,9 +44,11 @@ $(SLICE_SYNTH)/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@echo "$(SLICE_HASH)" | cmp -s - $@ || echo "$(SLICE_HASH)" > $@
 
-$(TOP_SYNTH)/inputs.sha: FORCE
+# hashed when the rule runs, once the view exists; the two spaces keep the stamp's earlier form
+$(TOP_SYNTH)/inputs.sha: $(TOP_VIEWS) FORCE
 	@mkdir -p $(@D)
-	@echo "$(TOP_HASH)" | cmp -s - $@ || echo "$(TOP_HASH)" > $@
+	@hash="$$(cat $(TOP_SOURCES) $(TOP_VIEWS) tools/synth.tcl constraints/kippen_hcb/*.sdc | sha256sum | cut -c1-16)  $(SYNTH_VERSION)"; \
+	  echo "$$hash" | cmp -s - $@ || echo "$$hash" > $@
 
 $(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.sha
 	SYNTH_TOP=hcb_slice SYNTH_OUT=$(@D) SYNTH_FILES="$(SLICE_FILES)" \
@@ -66,7 +62,7 @@ $(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.sha
 $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha
 	SYNTH_TOP=kippen_hcb SYNTH_OUT=$(@D) SYNTH_FILES="$(TOP_SOURCES)" \
 	SYNTH_SDC=constraints/kippen_hcb/func.sdc SYNTH_MACROS="fakeram7_256x256" \
-	SYNTH_BLACKBOX="$(TOP_BLACKBOX)" SYNTH_VIEWS="$(TOP_VIEWS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_BLACKBOX="" SYNTH_VIEWS="$(TOP_VIEWS)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	LIB_DIR=$(LIB_DIR) LEF_DIR=$(LEF_DIR) SIGNOFF_HELPER_DIR=$(SIGNOFF_HELPER_DIR) \
 	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@sed -n 's/.*\[FLOW-040\] /estimate         /p' $(@D)/synth.log >> $(@D)/summary.txt
