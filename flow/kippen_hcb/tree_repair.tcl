@@ -195,6 +195,46 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# An output that logic other than a buffer or an inverter drives gets a buffer of its own at its
+# pin, since every switching port needs a buffer or a pad ahead of logic. In top-25 three ready
+# and valid flags were driven straight from gates. The buffers are held against the repairs.
+# Outputs that a register, a buffer or an inverter drives stay.
+set output_buffer BUFx6f_ASAP7_75t_SL
+set output_master [[ord::get_db] findMaster $output_buffer]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^(BUF|INV)} [$master getName]] && ![$master isSequential]} {
+        set logic 1
+      }
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  # the port's net keeps the port's name, as a netlist needs, and the driver's net takes another
+  set port_name [$bterm getName]
+  set name [string map {[ _ ] _} $port_name]
+  $net rename "port_drive_$name"
+  set port_net [odb::dbNet_create $block $port_name]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $output_master "port_buffer_$name"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells "port_buffer_$name"]
+  puts "output buffer at $name"
+}
+global_connect
+
 # limits, then setup and hold in every scene
 # Port budgets count from the mean register arrival with derates on both clock paths, so each
 # input needs 50 to 95 ps of hold delay at the port registers. The library's delay cells give
