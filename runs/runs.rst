@@ -386,6 +386,16 @@ their figures are marked so.
      - 0
      - see record
      - 3252b23
+   * - `top-26 <top_26.rst>`_
+     - ``kippen_hcb``
+     - final
+     - +6.3
+     - 0
+     - +6.9
+     - 5,816
+     - 0
+     - see record
+     - 3fc8b17
    * - `check-02 <check_02.rst>`_
      - both
      - detailed placement

@@ -64,3 +64,43 @@ cost hold. The worst end is still ``u_address.b_more``.
 
 The sign-off command's figures for this layout are in the project's
 README and in ``signoff.csv``.
+
+Sign-off on top-25
+------------------
+
+``signoff run signoff/kippen_hcb.toml -j 8 --record`` on top-25 (commit
+a5cd273, with the address, ingress and crossbar units listed as retimed)
+was stopped after about four and a half hours, while its DRC windows were
+still being judged and before its routing, IR and LVS checks had ended.
+It therefore wrote no record to ``signoff.csv`` and gave no verdict. The
+checks that ended, in the order the run printed them::
+
+  PASS  lock         2 of 2 items passed
+  PASS  design       14 of 14 items passed
+  PASS  size         2 of 2 items passed
+  PASS  structure    6 of 6 items passed
+  OPEN  coverage     1 of 2 items passed   (the latency run)
+  OPEN  bench        11 of 12 items passed (the latency run)
+  PASS  equiv        6 of 6 items passed
+  OPEN  mutants      0 of 1 items passed   (the latency run)
+  OPEN  gatesim      16 of 18 items passed (the latency run)
+  PASS  rtl          7 of 7 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  crossings    6 of 6 items passed
+  PASS  parasitics   3 of 3 items passed
+  FAIL  electrical   12 of 13 items passed
+        fail port_buffers: 3 ports meet logic with no buffer or pad between:
+        m_wb_tvalid, s_llr_tready, s_prior_tready
+  FAIL  slack        42 of 43 items passed
+        fail pending/setup/func/SS: nothing fails under the pending row
+        kippen_hcb:slack:setup/func/SS: remove the row
+  PASS  corners      11 of 11 items passed
+  PASS  power        3 of 3 items passed
+  PASS  macros       11 of 11 items passed
+
+The slack check's one failure is the pending row of top-24's miss, which
+was removed after the run had read the list. Its timing sessions gave, as
+worst slacks in their reports: setup +4.6 ps at SS and hold +3.1 ps at FF
+in ``func``; setup +217.7 ps at SS and hold +3.1 ps at FF in ``shift``.
+The electrical failure led to top-26.
