@@ -1,5 +1,7 @@
 include = "signoff/kippen_hcb.limits.toml"
 design = "design.json"
+# the top is a large layout: each tool of the sign-off run gets four times its usual time-out
+patience = 4
 
 [files]
 synth = "build/kippen_hcb/synth/synth.v"
