@@ -44,6 +44,24 @@ package hcb_tb_pkg;
     bank_writes.push_back(record);
   endfunction
 
+  // Once the clear after reset is over, a bank writes zero only to clear a word that it read at
+  // the edge before, or as the sum of an update whose old word it read two edges before.
+  bit bank_zero_check = 1'b0;
+  string bank_zero_faults[$];
+
+  function automatic void check_bank_zero(realtime stamp, string path, int unsigned address,
+                                          bit read_before, int unsigned row_before,
+                                          bit read_earlier, int unsigned row_earlier);
+    if (!bank_zero_check) begin
+      return;
+    end
+    if ((read_before && row_before == address) || (read_earlier && row_earlier == address)) begin
+      return;
+    end
+    bank_zero_faults.push_back($sformatf("%s wrote zero to row %0d at %0t without reading it one or two edges before",
+                                         path, address, stamp));
+  endfunction
+
   // codeblock header as sent on s_llr
   class cb_header;
     int kind = 1;

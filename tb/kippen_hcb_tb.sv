@@ -279,6 +279,7 @@ module kippen_hcb_tb;
     end
     if (!llr_ready_seen && s_llr_tready === 1'b1) begin
       llr_ready_seen = 1'b1;
+      bank_zero_check = 1'b1;
       if (cycle - release_cycle > LLR_READY_CYCLES) begin
         fail($sformatf("s_llr_tready rose %0d cycles after reset", cycle - release_cycle));
       end
@@ -291,6 +292,8 @@ module kippen_hcb_tb;
       llr_ready_seen = 1'b1;
       fail("s_llr_tready still low 300 cycles after reset");
     end
+
+    while (bank_zero_faults.size() > 0) fail(bank_zero_faults.pop_front());
 
     // stream rules on both outputs
     if (decoder_hold && (m_dec_tvalid !== 1'b1 || m_dec_tdata !== decoder_held_data ||
@@ -486,6 +489,7 @@ module kippen_hcb_tb;
   // rst_n low for the given number of edges, then the built segment starts
   task automatic reset_into_segment(int cycles, bit quiet);
     rst_n <= 1'b0;
+    bank_zero_check = 1'b0;
     inputs_quiet = quiet;
     build_model();
     start_segment();
