@@ -1198,7 +1198,64 @@ module kippen_hcb_tb;
     if (decoder_first_edges.size() == 0 || llr_edges[last_index] < decoder_first_edges[0]) begin
       fail("the sixth region was granted before the first left on m_dec");
     end
+
+    // plain words that reach every bank two beats apart, from the start of the ring
+    // A bank takes a plain write in every cycle, so none of these words may wait.
+    plan.clear();
+    void'(plan.push_codeblock(plan.new_header(8, 2496, 2496), LLR_NONZERO));
+    void'(plan.push_codeblock(plan.new_header(8, 2432, 2432), LLR_NONZERO, 0, 0, plan.packets_pushed));
+    reset_into_segment(RESET_CYCLES, 1'b0);
+    while (!llr_ready_seen) tick();
+    bank_writes.delete();
+    bank_write_log = 1'b1;
+    run_segment();
+    drain(32);
+    bank_write_log = 1'b0;
+    check_plain_spacing();
   endtask
+
+  // with Qm = 8, lane i of the word of row r comes from lane 8 i + r of its beat
+  function automatic void check_plain_spacing();
+    int word_beat[logic [63:0]];
+    realtime last_write[string];
+    bit spaced[string];
+    logic [63:0] word;
+    int beat_index;
+    int latency;
+    int writes;
+    writes = 0;
+    foreach (plan.llr_items[item]) begin
+      if (plan.llr_items[item].user) continue;
+      for (int row = 0; row < 8; row++) begin
+        for (int lane = 0; lane < 8; lane++) word[8*lane +: 8] = plan.llr_items[item].data[8*(8*lane + row) +: 8];
+        if (word_beat.exists(word)) fail($sformatf("bench: word 0x%h sent twice", word));
+        word_beat[word] = item;
+      end
+    end
+    foreach (bank_writes[index]) begin
+      if (bank_writes[index].data == '0) continue;
+      if (!word_beat.exists(bank_writes[index].data)) begin
+        fail($sformatf("%s row %0d: word 0x%h was never sent", bank_writes[index].path, bank_writes[index].address,
+                       bank_writes[index].data));
+        continue;
+      end
+      beat_index = word_beat[bank_writes[index].data];
+      latency = $rtoi((bank_writes[index].stamp - llr_times[beat_index]) / clock_period + 0.5);
+      writes++;
+      if (latency != WRITE_LATENCY) begin
+        fail($sformatf("plain word of beat %0d written to %s row %0d after %0d cycles, specified %0d", beat_index,
+                       bank_writes[index].path, bank_writes[index].address, latency, WRITE_LATENCY));
+      end
+      if (last_write.exists(bank_writes[index].path) &&
+          $rtoi((bank_writes[index].stamp - last_write[bank_writes[index].path]) / clock_period + 0.5) == 2) begin
+        spaced[bank_writes[index].path] = 1'b1;
+      end
+      last_write[bank_writes[index].path] = bank_writes[index].stamp;
+    end
+    $display("plain words: %0d written, %0d banks written two cycles apart", writes, spaced.num());
+    if (writes != word_beat.num()) fail($sformatf("%0d plain words sent, %0d written", word_beat.num(), writes));
+    if (spaced.num() != 64) fail($sformatf("only %0d banks were written two cycles apart", spaced.num()));
+  endfunction
 
   task automatic test_prior_timing();
     cb_header header;
