@@ -849,6 +849,9 @@ module kippen_hcb_tb;
     void'(plan.push_codeblock(plan.new_header(2, 2074, 1000), LLR_FULL));
     void'(plan.push_codeblock(plan.new_header(8, 104, 64), LLR_FULL));
 
+    // row 7 starts 3,157 positions on, past twice the buffer
+    void'(plan.push_codeblock(plan.new_header(8, 3608, 1000, 0, 0, 300), LLR_FULL));
+
     // a second row that starts inside a word, written without repeats
     void'(plan.push_codeblock(plan.new_header(2, 1000, 1500)));
     void'(plan.push_codeblock(plan.new_header(4, 1640, 1800, 0, 0, 300)));
