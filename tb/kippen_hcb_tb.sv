@@ -849,6 +849,13 @@ module kippen_hcb_tb;
     void'(plan.push_codeblock(plan.new_header(2, 2074, 1000), LLR_FULL));
     void'(plan.push_codeblock(plan.new_header(8, 104, 64), LLR_FULL));
 
+    // rows 16 or 17 positions apart, where the open word of a row meets the next beat's update of
+    // the row before it, once the buffer length has shifted the rows against the word boundaries
+    void'(plan.push_codeblock(plan.new_header(6, 6144, 1008, 0, 0, 2), LLR_FULL));
+    void'(plan.push_codeblock(plan.new_header(6, 6144, 1008, 0, 0, 1), LLR_FULL));
+    void'(plan.push_codeblock(plan.new_header(6, 6138, 1007, 0, 0, 1), LLR_FULL));
+    void'(plan.push_codeblock(plan.new_header(6, 6144, 1007, 0, 0, 5), LLR_FULL));
+
     // row 7 starts 3,157 positions on, past twice the buffer
     void'(plan.push_codeblock(plan.new_header(8, 3608, 1000, 0, 0, 300), LLR_FULL));
 
