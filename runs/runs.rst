@@ -456,6 +456,16 @@ their figures are marked so.
      - 
      - 
      - a7ca1f7
+   * - `check-08 <check_08.rst>`_
+     - both
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 046378f
    * - `equiv-01 <equiv_01.rst>`_
      - ``hcb_slice``
      - final
