@@ -17,6 +17,51 @@ report_scenes $work/reports/eco_before.txt
 set_opt_config -area_per_period 20
 
 global_route -start_incremental
+
+# port buffers, again
+# The buffer removal of the repair behind the tree can take out an input's buffer, as it did at
+# s_prior_tvalid in top-26, where an AND gate then met the port. Such inputs get a buffer back
+# here, and the buffers and inverters at every port are held from now on. Hold repair's delay
+# cells count as buffers, and stay free for the repairs below.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(BUF|HB|INV)} [$master getName]] && ![$master isSequential]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set box [$bterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_net
+    puts "input buffer at [$bterm getName]"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
