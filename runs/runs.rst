@@ -396,6 +396,16 @@ their figures are marked so.
      - 0
      - see record
      - 3fc8b17
+   * - `top-27 <top_27.rst>`_
+     - ``kippen_hcb``
+     - final
+     - +6.3
+     - 0
+     - +6.9
+     - 5,816
+     - 0
+     - see record
+     - f499d75
    * - `check-02 <check_02.rst>`_
      - both
      - detailed placement

@@ -55,4 +55,69 @@ The three flat-timing ends are prior port inputs, ``s_prior_tdata`` bits
 cells, as in top-25. The repair loop on the routed layout kept rounds 1 to
 3 (+3.9, +5.2, +5.2 ps in its own extraction).
 
-The sign-off command has not been run on top-26.
+Sign-off run on top-26
+----------------------
+
+The sign-off command ran on top-26 at 12 cores (``signoff run
+signoff/kippen_hcb.toml -j 12 --record``). It was stopped after about five
+hours, while its timing audit was running and before its routing and IR
+checks had started their work: the routing check had split the layout into
+strips and written the first strip's script. The run left no record in
+``runs/signoff.csv``. Every other check ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, equiv, grid, crossings, placement,
+       macros, rtl, power, lvs, parasitics, slack, corners, drc
+     - PASS
+   * - bench, coverage, mutants, gatesim
+     - OPEN, the latency run of design review R24
+   * - electrical
+     - OPEN, ``port_buffers`` (below)
+   * - antenna
+     - N/A, the kit has no antenna rules
+   * - routing, ir
+     - not finished
+
+Some lines of its log::
+
+  OPEN  electrical   12 of 13 items passed, 8545 s
+          fail port_buffers: 1 ports meet logic with no buffer or pad
+          between: s_prior_tvalid
+  PASS  slack        42 of 42 items passed, 8566 s
+  PASS  lvs          7 of 7 items passed, 7749 s
+  PASS  drc          3 of 3 items passed, 11053 s
+          note: the deck ran on 452 of the die's 2256 windows
+          note: 373085 markers lie in 16 rules that stock blocks break
+          too, and are not judged
+
+The three outputs that failed on top-25 pass. The input ``s_prior_tvalid``
+now meets an AND gate directly. Its buffer was put in by the repair behind
+the tree and taken out again by the same stage's repairs (its setup repair
+removed 713 buffers). top-27 mends this.
+
+Worst slack in the command's own timing, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Setup at TT
+     - Hold at FF
+   * - ``func``
+     - +4.9
+     - +90.0
+     - +4.0
+   * - ``shift``
+     - +229.9
+     - +351.6
+     - +4.0
+
+Paths into ``fakeram7_256x256`` rest on its typical-only timing views, so
+their figures are estimates. DRC markers fall only in the rules that stock
+blocks break, and most of them are the supply grid's via arrays
+(``V*.AUX.2``) and the cells' own spacing (``LIG.S.4-5``, ``M1.S.2``).

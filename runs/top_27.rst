@@ -1,0 +1,64 @@
+top-27: an input buffer given back on the routed layout
+=======================================================
+
+top-27 repeated the top's stages from the repair on the routed layout,
+starting from top-26's detailed routing, with one change in that stage
+(commit f499d75). Before any repair, every input whose net reaches a cell
+other than a buffer, a hold delay cell, an inverter or a register gets a
+BUFx2 at its pin. The buffers and inverters at every port, inputs and
+outputs alike, are then held by ``dont_touch`` through the repairs that
+follow. Hold delay cells stay free, since the setup repair resizes those
+on the prior port inputs.
+
+Why: the sign-off run on top-26 failed its ``port_buffers`` item on
+``s_prior_tvalid``, which met an AND2x2 directly. The repair behind the
+tree gave that input a buffer, and the same stage's repairs took it out
+again (its setup repair removed 713 buffers). Of all inputs, only
+``s_prior_tvalid`` got a buffer back in top-27.
+
+A first try held the input buffers already in the repair behind the tree.
+That changed every later stage: after global routing setup was -37.7 ps
+at SS on the ``s_prior_tready`` output path, against -14.0 ps in top-26,
+and the repair on the routed layout ended its second round at -7.3 ps. The
+try was stopped there and is not kept. A second try counted hold delay
+cells as logic and gave about 500 inputs a new buffer. It was stopped at
+once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-26
+     - top-27
+   * - setup WNS / TNS at SS, ``func``, flow's extraction
+     - +6.3 / 0 ps
+     - +6.3 / 0 ps
+   * - hold WNS at FF, ``func``, flow's extraction
+     - +6.9 ps
+     - +6.9 ps
+   * - setup WNS at SS, ``shift``, flow's extraction
+     - +217.6 ps
+     - +217.5 ps
+   * - router markers
+     - 0
+     - 0
+   * - final cells, SLVT share (``make check-physical``)
+     - 139,008, 22.7%
+     - 139,016, 22.7%
+   * - flat timing, setup at slow in ``func``
+     - -1.2 ps, TNS -2.6 ps, 3 ends
+     - -0.6 ps, TNS -1.2 ps, 2 ends
+   * - flat timing, hold at fast in ``func``
+     - +6.5 ps
+     - +6.9 ps
+   * - flat clocks at SS: latest, spread (``make check-clocks``)
+     - 534.2 ps, 60.7 ps
+     - 534.2 ps, 60.8 ps
+   * - equivalence of the final netlist (``make equiv-top``)
+     - equivalent
+     - equivalent
+
+The two flat-timing ends are ``s_prior_tdata`` bits 309 and 489 into
+``u_prior_buffer.port_data``, through hold cells, as before. The repair
+loop on the routed layout kept rounds 1 and 2 (+1.7 and +5.2 ps in its own
+extraction).
