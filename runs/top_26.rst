@@ -60,10 +60,11 @@ Sign-off run on top-26
 
 The sign-off command ran on top-26 at 12 cores (``signoff run
 signoff/kippen_hcb.toml -j 12 --record``). It was stopped after about five
-hours, while its timing audit was running and before its routing and IR
-checks had started their work: the routing check had split the layout into
-strips and written the first strip's script. The run left no record in
-``runs/signoff.csv``. Every other check ended:
+hours, while a timing audit of its own was running. By then the routing
+check had split the layout into strips and written the first strip's
+script without running it, and the IR check had analysed ``VDD`` but not
+``VSS``. The run left no record in ``runs/signoff.csv``. Every other check
+ended:
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +117,13 @@ Worst slack in the command's own timing, in ps:
      - +229.9
      - +351.6
      - +4.0
+
+The IR check's session for ``VDD`` ended, and its report gives a worst
+static drop of 8.59 mV, 1.23% of 0.70 V, at 163 mW in total; the session
+for ``VSS`` had not started, so the check gave no verdict::
+
+  Worstcase IR drop: 8.59e-03 V
+  Percentage drop  : 1.23 %
 
 Paths into ``fakeram7_256x256`` rest on its typical-only timing views, so
 their figures are estimates. DRC markers fall only in the rules that stock
