@@ -59,8 +59,8 @@ Sign-off run on top-26
 ----------------------
 
 The sign-off command ran on top-26 at 12 cores (``signoff run
-signoff/kippen_hcb.toml -j 12 --record``). It was stopped after about five
-hours, while a timing audit of its own was running. By then the routing
+signoff/kippen_hcb.toml -j 12 --record``). It was stopped after 3 h 44 min to free memory,
+while a timing audit of its own was running. By then the routing
 check had split the layout into strips and written the first strip's
 script without running it, and the IR check had analysed ``VDD`` but not
 ``VSS``. The run left no record in ``runs/signoff.csv``. Every other check
