@@ -68,5 +68,7 @@ specification defines:
   because no hold write is active.
 
 The four new checks pass on the RTL in every run but the latency run,
-which fails as before. Coverage and the gate-level runs were not repeated
-with testbench 046378f.
+which fails as before. The sign-off command's gate-level runs of the slice
+were repeated with testbench 046378f (``--only gatesim``): every run but
+the latency run passes on the synthesized and the final netlist, 16 of 18
+items. Coverage and the top's gate-level runs were not repeated.
