@@ -62,3 +62,29 @@ The two flat-timing ends are ``s_prior_tdata`` bits 309 and 489 into
 ``u_prior_buffer.port_data``, through hold cells, as before. The repair
 loop on the routed layout kept rounds 1 and 2 (+1.7 and +5.2 ps in its own
 extraction).
+
+The sign-off command's electrical check was run on top-27 alone
+(``--only electrical``, 5,316 s). Its ``port_buffers`` item passes, and its
+only failure was the pending row for that item, which is now removed::
+
+  FAIL  electrical   13 of 14 items passed, 5316 s
+          fail pending/port_buffers: nothing fails under the pending row
+          kippen_hcb:electrical:port_buffers: remove the row
+
+Its timing sessions give these worst slacks, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Setup at TT
+     - Hold at FF
+   * - ``func``
+     - +7.5
+     - +91.0
+     - +6.8
+   * - ``shift``
+     - +229.8
+     - +351.5
+     - +6.8
