@@ -88,3 +88,36 @@ Its timing sessions give these worst slacks, in ps:
      - +229.8
      - +351.5
      - +6.8
+
+Flat timing with the top's own port reference
+---------------------------------------------
+
+The flat session (``make check-flat-timing``) took the reference of the
+top's port delays at the register nearest the mean clock arrival of every
+register of both levels. The Kippen-HCB specification, section Partition
+budgets, counts the top's port budgets from the mean at the top's own
+registers, which is also the reference of the top's own timing, where the
+slices are timing views. From 3cd01d0 the flat session takes the reference
+at the top's own registers (slow: a ``u_crossbar`` entry register of slice
+0's queue; fast: one of slice 1's). Rerun on the same top-27 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``, slow
+     - +3.4 ps (was -0.6 ps)
+     - +19.9 ps
+   * - ``func``, fast
+     - +133.5 ps
+     - +6.9 ps
+   * - ``shift``, slow
+     - +217.5 ps
+     - +19.9 ps
+   * - ``shift``, fast
+     - +413.5 ps
+     - +6.9 ps
+
+Every item passes, and the pending row for the flat miss is removed.
