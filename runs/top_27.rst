@@ -121,3 +121,19 @@ at the top's own registers (slow: a ``u_crossbar`` entry register of slice
      - +6.9 ps
 
 Every item passes, and the pending row for the flat miss is removed.
+
+Sign-off routing check on top-27
+--------------------------------
+
+``signoff run signoff/kippen_hcb.toml --only routing -j 6`` on top-27, run
+alone while the full sign-off run started beside it::
+
+  PASS  routing      6 of 6 items passed, 2589 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+The router's checker ran over seven strips of the die, one after another,
+2 to 3 minutes each, at a tile of 17 um and again at 21.3 um. It found 313
+raw markers at 17 um and 282 at 21.3 um; none of the first stood again at
+the second size, so none was a violation and the third size (13.1 um) was
+not needed. The first strip of top-25 had taken 100 minutes in a full run;
+the cause of that was not found.

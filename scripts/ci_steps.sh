@@ -37,9 +37,10 @@ slice_checks() {
 
 # The sign-off command times the top one mode and corner at a time, in about 15 minutes each, so
 # the top's slack is judged by the flat timing of both levels, which fails on the same misses
-# against the same pending list. The top's routing check is left out, because it reads the whole
-# layout again for each strip of the die, about 70 um wide, and the first strip took 100 minutes on
-# top-25. The router's own marker count of the final stage stands in.
+# against the same pending list. The top's routing check is left out, because it took 43 minutes
+# alone on the routed top of top-27 (three passes over seven strips of the die, one after another),
+# which would more than double the time of this run. The router's own marker count of the final
+# stage stands in.
 top_checks() {
   step top-routed signoff run signoff/kippen_hcb.toml --only macros,grid --out "$out/top_routed" &
   step top-router-markers bash scripts/router_markers.sh build/layout/kippen_hcb/reports/14_final_summary.txt &
