@@ -5,8 +5,9 @@ file mkdir $final
 
 # the database goes out ahead of extraction, which drops the router's patches
 save_stage 14_final
-write_verilog -remove_cells {FILLER* TAPCELL*} $final/$design.v
-write_verilog -include_pwr_gnd -remove_cells {FILLER* TAPCELL*} $final/${design}_power.v
+# fill, decap and tap cells have no logic and no Liberty cell
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $final/$design.v
+write_verilog -include_pwr_gnd -remove_cells {FILLER* TAPCELL* DECAP*} $final/${design}_power.v
 
 # parasitics
 # The kit has one set of extraction rules, so the slow, typical and fast files hold the same
