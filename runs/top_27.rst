@@ -137,3 +137,59 @@ raw markers at 17 um and 282 at 21.3 um; none of the first stood again at
 the second size, so none was a violation and the third size (13.1 um) was
 not needed. The first strip of top-25 had taken 100 minutes in a full run;
 the cause of that was not found.
+
+Full sign-off run on top-27 (stopped)
+-------------------------------------
+
+``signoff run signoff/kippen_hcb.toml -j 11 --record`` ran on top-27 from
+16:24 for 3 h 21 min and was stopped, so it left no record in
+``runs/signoff.csv``. Checks that ended::
+
+  PASS  lock, size, design, structure, placement, equiv
+  OPEN  coverage     1 of 2 items passed, 235 s
+  OPEN  bench        11 of 12 items passed, 276 s
+  OPEN  mutants      0 of 1 items passed, 578 s
+  OPEN  gatesim      16 of 18 items passed, 745 s
+  PASS  rtl          7 of 7 items passed, 4237 s
+  PASS  lvs          7 of 7 items passed, 6691 s
+  PASS  electrical   13 of 13 items passed, 7487 s
+  PASS  parasitics   3 of 3 items passed, 7496 s
+  PASS  slack        42 of 42 items passed, 7505 s
+  PASS  corners      11 of 11 items passed, 7506 s
+  PASS  grid         7 of 7 items passed, 8436 s
+  PASS  crossings    6 of 6 items passed, 8633 s
+  PASS  drc          3 of 3 items passed, 8774 s
+
+The four OPEN checks fail only on the latency run (design review R24), as
+``signoff/pending`` lists; the top's gate-level runs pass 16 of 18, both
+failures being that run on the synthesized and the final netlist. The
+timing sessions of the slack check give, as worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Setup at TT
+     - Setup at FF
+     - Hold at FF
+   * - ``func``
+     - +7.5
+     - +91.0
+     - +121.5
+     - +6.8
+   * - ``shift``
+     - +229.8
+     - +351.5
+     - +419.1
+     - +6.8
+
+What did not end: routing (which passed in its own run above), macros,
+power, ir, clocks, sdc, constrained, exceptions, levels and goals. After
+the drc check, the run's OpenROAD jobs went one at a time: the command
+holds back a job until the memory that it expects for it fits the
+machine, and that expectation grows with the size of the exported
+database, 494 MB here. The timing audit of mode ``func`` had run alone for
+48 minutes when the run was stopped, with the audit of ``shift``, the
+remaining routing strips, power and IR still waiting behind it. The fill
+of top-28 is the answer to that.
