@@ -773,7 +773,7 @@ test, and may still call for one.
      - 61.7% of the core (slice-10)
    * - ``kippen_hcb``
      - 101,763
-     - 139,008 (top-26)
+     - 139,016 (top-27 and top-28)
      - 476 x 464 um
      - band 100 um, north arm 88 um, prior channel 20 um
 

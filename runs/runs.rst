@@ -406,6 +406,16 @@ their figures are marked so.
      - 0
      - see record
      - f499d75
+   * - `top-28 <top_28.rst>`_
+     - ``kippen_hcb``
+     - final
+     - +6.3
+     - 0
+     - +6.9
+     - 5,816
+     - 0
+     - see record
+     - fcf46e9
    * - `check-02 <check_02.rst>`_
      - both
      - detailed placement
