@@ -17,7 +17,7 @@ instances. The database that the sign-off command exports from the DEF was
 494 MB, and the command runs an OpenROAD job only while the memory that it
 expects for it, which grows with that size, fits the machine. On top-27
 its full run therefore went one OpenROAD job at a time after its DRC
-check, and did not end within a session (runs/top_27.rst). Decap cells
+check, and had not ended after 3 h 21 min (runs/top_27.rst). Decap cells
 also add capacitance between the rails, which a chip team would place in
 any case.
 
