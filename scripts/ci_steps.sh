@@ -24,8 +24,8 @@ layout_checks=macros,grid,routing,slack
 
 function_checks() {
   step lock signoff lock
-  step slice-function signoff run signoff/hcb_slice.toml --only lock,design,bench --out "$out/slice_function"
-  step top-function signoff run signoff/kippen_hcb.toml --only lock,design,bench --out "$out/top_function"
+  step slice-function signoff run signoff/hcb_slice.toml --only lock,design,bench,coverage --out "$out/slice_function"
+  step top-function signoff run signoff/kippen_hcb.toml --only lock,design,bench,coverage --out "$out/top_function"
 }
 
 slice_checks() {
