@@ -76,4 +76,20 @@ repair_routed_timing -rounds 6 -setup_margin 8 -hold_margin $eco_hold_margin -al
   -route_args [list -output_drc $work/reports/eco_drc.rpt -verbose 1]
 check_placement
 
+# the supply rail on the core's top edge (see edge_rail.tcl): its new via stacks go in once timing
+# is repaired, and the signal nets in their way are routed again around them
+source [file dirname [info script]]/edge_rail.tcl
+set in_the_way {}
+foreach net_name {VDD VSS} {
+  lappend in_the_way {*}[join_edge_rail $net_name [ord::microns_to_dbu 0.05]]
+}
+if {[llength $in_the_way] > 0} {
+  global_route -start_incremental
+  foreach net $in_the_way {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $work/reports/edge_rail_drc.rpt -verbose 1
+}
+
 save_stage 12_eco
