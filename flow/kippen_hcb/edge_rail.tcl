@@ -4,12 +4,12 @@
 # the die. In the north arm the VSS rail there was fed through one via stack at its west end and
 # dropped 10.6% at its east end (the sign-off command's IR check on top-28). A rebuild with the
 # stacks added in the grid stage, their M5 straps lengthened to the edge, broke the corner spacing
-# to the M5 access wires of the ports on that edge (46 router markers) and lost 18 ps of setup
-# (top-29). Here, on the routed layout, each M3 pad of a strap's via stack on the same net's rail
-# one pitch below is lengthened up to the edge rail and joined to it by the same M2-M3 via as
-# below. A stack is left out where another net's supply shape on M2 or M3 lies within the
-# clearance. Signal wires within it are in the way: the procedure returns their nets, and the
-# caller routes them again around the new shapes.
+# to the M5 access wires of the ports on that edge (46 router markers), and its new placement ended
+# 12 ps short of setup at SS (top-29). Here, on the routed layout, each M3 pad of a strap's via
+# stack on the same net's rail one pitch below is lengthened up to the edge rail and joined to it by
+# the same M2-M3 via as below. A stack is left out where another net's supply shape on M2 or M3 lies
+# within the clearance. Signal wires within it are in the way: the procedure returns their nets, and
+# the caller routes them again around the new shapes.
 proc join_edge_rail {net_name clearance} {
   set block [ord::get_db_block]
   set edge_y [[$block getCoreArea] yMax]
