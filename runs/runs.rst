@@ -416,6 +416,26 @@ their figures are marked so.
      - 0
      - see record
      - fcf46e9
+   * - `top-29 <top_29.rst>`_
+     - ``kippen_hcb``
+     - final (stopped in its views)
+     - -12.0
+     - -27.7
+     - +7.2
+     - not kept
+     - 47
+     - see record
+     - top-28's scripts, edge-rail stacks in the grid stage
+   * - `top-30 <top_30.rst>`_
+     - ``kippen_hcb``
+     - final
+     - +6.2
+     - 0
+     - +6.9
+     - 5,816
+     - 0
+     - see record
+     - e8c5cff
    * - `check-02 <check_02.rst>`_
      - both
      - detailed placement

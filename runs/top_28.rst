@@ -81,9 +81,51 @@ and the slack check ran beside it; routing was then run alone. Its router
 checker found the same raw markers strip by strip as on top-27 (313 at a
 tile of 17 um, 282 at 21.3 um), and none stood at both sizes.
 
-Not run on top-28: DRC, LVS, electrical, power, IR and the function and
-constraint checks. top-28 keeps top-27's cells and wires, on which DRC and
-LVS passed, but its decap cells are new to the GDS.
+Full sign-off run on top-28
+---------------------------
+
+A full run (``signoff run signoff/kippen_hcb.toml -j 12 --record``) on
+top-28, on the build of 82ab476, with the layout runs of top-29 and
+top-30 and short checks beside it. Its OpenROAD jobs now ran side by side.
+The machine's
+out-of-memory killer stopped it after about 2 h 26 min, when a second full run
+(on top-30) had started beside it, so it left no row in
+``runs/signoff.csv``. Every check that ended::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 81 s
+  PASS  structure    6 of 6 items passed, 142 s
+  PASS  design       14 of 14 items passed, 143 s
+  PASS  placement    4 of 4 items passed, 171 s
+  OPEN  coverage     1 of 2 items passed, 208 s
+  PASS  grid         7 of 7 items passed, 212 s
+  OPEN  bench        11 of 12 items passed, 249 s
+  PASS  crossings    6 of 6 items passed, 497 s
+  PASS  equiv        6 of 6 items passed, 560 s
+  OPEN  mutants      0 of 1 items passed, 627 s
+  OPEN  gatesim      16 of 18 items passed, 945 s
+  PASS  macros       11 of 11 items passed, 1066 s
+  PASS  parasitics   3 of 3 items passed, 2095 s
+  PASS  electrical   13 of 13 items passed, 2095 s
+  PASS  slack        42 of 42 items passed, 2130 s
+  PASS  corners      11 of 11 items passed, 2133 s
+  PASS  power        3 of 3 items passed, 2866 s
+  PASS  lvs          7 of 7 items passed, 3513 s
+  FAIL  ir           1 of 2 items passed, 4503 s
+          fail drop/VSS: 10.607 % (at most 2), 74.2 mV at hold24109 (273.294, 463.86)
+  PASS  rtl          7 of 7 items passed, 5537 s
+  PASS  routing      6 of 6 items passed, 6847 s
+  PASS  drc          3 of 3 items passed, 8594 s
+
+- The four OPEN checks fail only on the latency run (design review R24),
+  as listed in ``signoff/pending``.
+- DRC and LVS pass with the decap cells in the GDS.
+- ``VDD`` dropped 1.24% (8.7 mV), within the limit of 2%. ``VSS`` dropped
+  10.6%, on the top row's upper rail in the north arm, which had a single
+  via stack (top-29 and top-30 give the diagnosis and the fix).
+- Not ended: sdc, constrained, exceptions, clocks, levels and goals. The
+  timing audits behind the first three had run for 1 h 50 min when the run
+  was stopped.
 
 Other checks on top-28:
 

@@ -1,0 +1,89 @@
+top-30: the edge rail joined in the ECO stage
+=============================================
+
+top-30 keeps top-28's placement and wires through its repair, and joins the
+``VSS`` rail on the core's top edge at the end of the ECO stage (commit
+e8c5cff, ``flow/kippen_hcb/edge_rail.tcl``). top-28's sign-off run had
+found that rail fed from one end, with a drop of 10.6%. A fix in the grid
+stage had cost router markers and slack (top-29).
+
+The change: for each M5 strap whose via stack stands on the ``VSS`` rail
+one pitch (0.54 um) below the edge, the stack's M3 pad is lengthened up to
+the edge rail, which an M2-M3 via of the same kind joins. The M5 straps and
+the M4 and M5 access wires of the ports on the die's top edge are not
+touched. A stack would be left out where the other supply had a shape on M2
+or M3 within 50 nm; none was. Signal wires within 50 nm on M2 or M3 are in
+the way: their nets lose their wires and are routed again, after the
+incremental global route, by the detailed router.
+
+In the ECO stage of top-30:
+
+- 15 via stacks joined the edge rail, and 49 signal nets were in the way,
+  most of them ports of the write-back and prior streams on the top edge.
+- The detailed router began with 72 markers where those nets had lost
+  their wires, and ended its first pass with none.
+- The stage took 347 s, against 218 s on top-27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-28
+     - top-30
+   * - via stacks on the edge rail of the north arm
+     - 1
+     - 16
+   * - setup WNS / TNS at SS, ``func``, flow's extraction
+     - +6.3 / 0 ps
+     - +6.2 / 0 ps
+   * - hold WNS at FF, flow's extraction
+     - +6.9 ps
+     - +6.9 ps
+   * - setup WNS at SS, ``shift``, flow's extraction
+     - +215.9 ps
+     - +215.9 ps
+   * - router markers
+     - 0
+     - 0
+   * - flat timing: setup at SS in ``func``; hold at FF; ``shift`` at SS
+     - +4.9 ps; +6.9 ps; +215.9 ps
+     - +4.8 ps; +6.9 ps; +215.9 ps
+   * - clocks across both levels: insertion and skew at SS; at FF
+     - 534.2 and 60.7 ps; 385.6 and 59.3 ps
+     - the same
+   * - final netlist without fill, decap and tap cells
+     - 
+     - the same cells and nets as top-28's
+
+Flat timing and clocks are ``make check-flat-timing`` and
+``make check-clocks`` on top-30's build (8a40ffb).
+
+Sign-off runs on top-30
+-----------------------
+
+A full run (``signoff run signoff/kippen_hcb.toml -j 12 --record``) on the
+build of 8a40ffb stopped after 37 minutes, when the disk filled while its
+DRC check cut the layout into windows (``No space left on device``): old
+sign-off outputs and CI clones had taken the cache folder. It left no row
+in ``runs/signoff.csv``. Every check that had ended::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 105 s
+  PASS  structure    6 of 6 items passed, 171 s
+  PASS  design       14 of 14 items passed, 177 s
+  PASS  placement    4 of 4 items passed, 197 s
+  PASS  grid         7 of 7 items passed, 297 s
+  OPEN  coverage     1 of 2 items passed, 314 s
+  PASS  macros       11 of 11 items passed, 335 s
+  OPEN  bench        11 of 12 items passed, 354 s
+  PASS  equiv        6 of 6 items passed, 561 s
+  PASS  crossings    6 of 6 items passed, 610 s
+  OPEN  mutants      0 of 1 items passed, 738 s
+  OPEN  gatesim      16 of 18 items passed, 1068 s
+  PASS  parasitics   3 of 3 items passed, 2185 s
+  PASS  electrical   13 of 13 items passed, 2186 s
+  PASS  slack        42 of 42 items passed, 2215 s
+  PASS  corners      11 of 11 items passed, 2224 s
+
+The four OPEN checks fail only on the latency run (design review R24), as
+listed in ``signoff/pending``.
