@@ -62,10 +62,11 @@ Sign-off runs on top-30
 -----------------------
 
 A full run (``signoff run signoff/kippen_hcb.toml -j 12 --record``) on the
-build of 8a40ffb stopped after 37 minutes, when the disk filled while its
+build of 8a40ffb stopped when the disk filled while its
 DRC check cut the layout into windows (``No space left on device``): old
 sign-off outputs and CI clones had taken the cache folder. It left no row
-in ``runs/signoff.csv``. Every check that had ended::
+in ``runs/signoff.csv``. Every check that had ended, the last at 37
+minutes::
 
   PASS  lock         2 of 2 items passed, 0 s
   PASS  size         2 of 2 items passed, 105 s
@@ -87,3 +88,50 @@ in ``runs/signoff.csv``. Every check that had ended::
 
 The four OPEN checks fail only on the latency run (design review R24), as
 listed in ``signoff/pending``.
+
+Worst slacks of that run's slack check (its timing reports), with
+top-28's from its full run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - setup top-28 / top-30
+     - hold top-28 / top-30
+   * - ``func`` SS
+     - +7.5 / +7.4 ps
+     - +20.2 / +20.2 ps
+   * - ``func`` TT
+     - +91.0 / +91.0 ps
+     - +11.8 / +11.8 ps
+   * - ``func`` FF
+     - +121.5 / +121.5 ps
+     - +6.8 / +6.8 ps
+   * - ``shift`` SS, TT, FF
+     - +229.8, +351.5, +419.1 ps / the same
+     - as in ``func``
+
+The checks that the first run had not reached then ran on their own, on the
+same build (``--only power,ir,lvs,routing,drc,sdc,constrained,exceptions,
+clocks,levels,goals -j 12``), with only short probes beside it::
+
+  PASS  lvs          7 of 7 items passed, 2010 s
+  PASS  power        3 of 3 items passed, 2725 s
+  PASS  ir           2 of 2 items passed, 4361 s
+  PASS  routing      6 of 6 items passed, 5937 s
+  PASS  drc          3 of 3 items passed, 6922 s
+
+- IR: ``VDD`` 1.24% (8.71 mV, at ``_125385_`` at (116.289, 209.79)) and
+  ``VSS`` 1.11% (7.76 mV, at ``clkbuf_0__033845_`` at (116.208, 209.52)),
+  both in the west half of the band, against 2%; total power 163 mW in the
+  IR sessions. On top-28 ``VSS`` had dropped 10.6% on the edge rail.
+  Power and IR rest on the SRAMs' typical-only views and the slices'
+  Liberty power, and are estimates.
+- LVS and the command's routing check pass with the new via stacks and
+  the rerouted nets.
+- DRC passes on the same 452 of 2,256 windows as on top-28, with no
+  marker beyond the 16 rules that stock blocks break.
+- sdc, constrained, exceptions, clocks, levels and goals had not ended
+  after about two hours, when the run was stopped at the end of the
+  session; their timing audits were still running. They have not ended on
+  any top layout.
