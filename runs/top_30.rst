@@ -132,6 +132,7 @@ clocks,levels,goals -j 12``), with only short probes beside it::
 - DRC passes on the same 452 of 2,256 windows as on top-28, with no
   marker beyond the 16 rules that stock blocks break.
 - sdc, constrained, exceptions, clocks, levels and goals had not ended
-  after about two hours, when the run was stopped at the end of the
-  session; their timing audits were still running. They have not ended on
-  any top layout.
+  after 1 h 56 min, when the run was stopped to free the machine for a CI
+  run. Their two timing audits were still in their first pass over the
+  port groups (1,901 of about 2,142 in ``func``), which they repeat after
+  the exceptions. They have not ended on any top layout.
