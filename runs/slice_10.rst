@@ -127,3 +127,58 @@ The sign-off run took 51 minutes. Its figures are recorded in
 Not checked here: flat timing of the slice inside the top, and the scan
 shift simulation through the chains, which are the project's own checks.
 Power and drop rest on the typical-only bank view and are estimates.
+
+Third sign-off run on slice-10
+------------------------------
+
+The whole sign-off command ran again on the same slice-10 build, now with
+the testbench and the pending list of commit 515437c
+(``signoff run signoff/hcb_slice.toml -j 4 --record``, 4,436 s, beside the
+top's run). Every check passed but the four that the latency run holds
+open, and each of those is listed in ``signoff/pending``::
+
+  PASS  slack        36 of 36 items passed, 1701 s
+  OPEN  coverage     1 of 2 items passed, 1708 s
+  PASS  power        3 of 3 items passed, 2490 s
+  OPEN  bench        11 of 12 items passed, 2803 s
+  OPEN  mutants      0 of 1 items passed, 2840 s
+  PASS  ir           2 of 2 items passed, 2925 s
+  OPEN  gatesim      16 of 18 items passed, 3140 s
+  PASS  exceptions   3 of 3 items passed, 3763 s
+  PASS  constrained  19 of 19 items passed, 3765 s
+  PASS  clocks       10 of 10 items passed, 3765 s
+  PASS  sdc          20 of 20 items passed, 3767 s
+  PASS  drc          3 of 3 items passed, 4436 s
+  SIGNOFF OPEN hcb_slice (not signed off): 23 passed; open: bench, coverage, mutants, gatesim
+
+- Slack: setup +22.5 ps at SS in ``func``, hold +6.4 ps at FF, as in the
+  second run.
+- IR: ``VSS`` 0.93% (6.49 mV) at ``port_buffer4032`` at (127.089, 181.98),
+  on the rail at the core's top edge; ``VDD`` 0.64%. Against 1.0% in the
+  slice. Estimates, since the banks have only a typical view.
+- The workload run gave 57.07 LLRs per cycle (57.03 in the second run,
+  before the testbench changes of 046378f and the commits before it).
+- DRC ran on 76 of the 380 windows, with no marker beyond the 10 rules
+  that stock blocks break.
+
+Its figures replace the second run's in ``runs/signoff.csv``.
+
+The slice's edge rail
+~~~~~~~~~~~~~~~~~~~~~
+
+That worst ``VSS`` node lies on the rail at the core's top edge. The rail
+has M2-M5 via stacks at 11 of the 36 strap positions of the rail one pitch
+below, none east of x = 97.5 um, so its east 96.5 um are fed from one end
+(counted in slice-10's final database). A probe, not kept in the flow, ran
+slice-10's ECO stage again with the top's edge-rail step at its end:
+
+- 25 via stacks joined the ``VSS`` edge rail (none was missing on ``VDD``),
+  38 signal nets in the way were routed again, and the detailed router
+  ended with 0 markers.
+- OpenROAD's own static analysis (``analyze_power_grid``, TT views, the
+  timer's default activity, 101 mW) gave ``VSS`` 0.92% before and 0.82%
+  after, and ``VDD`` 0.85% in both. These are the probe's figures, not the
+  sign-off command's, and rest on the banks' typical-only view.
+
+The step is not in the slice's flow: it changes the slice's layout and
+views, and with them the top's build from synthesis on.

@@ -136,3 +136,60 @@ clocks,levels,goals -j 12``), with only short probes beside it::
   run. Their two timing audits were still in their first pass over the
   port groups (1,901 of about 2,142 in ``func``), which they repeat after
   the exceptions. They have not ended on any top layout.
+
+Full sign-off run on top-30
+---------------------------
+
+The whole sign-off command then ran once on top-30
+(``signoff run signoff/kippen_hcb.toml -j 12 --record``, commit 515437c,
+whose ECO stage gives the same database as 8a40ffb's), alone for its first
+2 h 15 min and then beside the slice's own run. It ended after 4 h 0 min,
+the first full run to end on the top::
+
+  PASS  grid         7 of 7 items passed, 197 s
+  OPEN  coverage     1 of 2 items passed, 210 s
+  OPEN  bench        11 of 12 items passed, 236 s
+  PASS  equiv        6 of 6 items passed, 505 s
+  OPEN  mutants      0 of 1 items passed, 623 s
+  OPEN  gatesim      16 of 18 items passed, 895 s
+  PASS  macros       11 of 11 items passed, 947 s
+  PASS  slack        42 of 42 items passed, 1632 s
+  PASS  ir           2 of 2 items passed, 2809 s
+  PASS  lvs          7 of 7 items passed, 3414 s
+  PASS  rtl          7 of 7 items passed, 5076 s
+  PASS  routing      6 of 6 items passed, 6026 s
+  PASS  drc          3 of 3 items passed, 8364 s
+  PASS  exceptions   3 of 3 items passed, 14399 s
+  PASS  constrained  19 of 19 items passed, 14402 s
+  PASS  clocks       10 of 10 items passed, 14403 s
+  PASS  sdc          20 of 20 items passed, 14405 s
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail hcb_slice: no run of its own has judged this GDS
+  ERROR goals        0 of 4 items passed, 0 s
+  SIGNOFF FAIL kippen_hcb (not signed off): 23 passed; failed: levels, goals;
+    open: bench, coverage, mutants, gatesim
+
+The other checks (lock, size, structure, design, placement, crossings,
+parasitics, electrical, power, corners) passed as well.
+
+- levels failed because the slice's own run had been given an output
+  folder of its own, so no report stood at ``build/signoff/hcb_slice``,
+  where the check reads it, and where ``make signoff`` writes it. Once that
+  run's folder was moved there, ``--only levels,goals`` gave
+  ``OPEN levels``: the slice's report says OPEN, for the latency run.
+- goals failed on two figures that the latency run prints only when it
+  passes, the largest write latency and its spread, which had no pending
+  row. Both are now listed; the run's per-bank lines give 10 on every
+  bank. The same ``--only levels,goals`` run gave ``OPEN goals``.
+- The two constraint audits, one per mode, started after the slack check
+  and ended about 3 h 30 min later; their first pass over the 2,142 ports
+  took about 1 h 50 min.
+- Slack: setup +7.4 ps at SS in ``func`` (``s_prior_tdata[309]`` to the
+  prior buffer's port register), +91.0 ps at TT and +121.5 ps at FF; hold
+  +6.8 ps at FF (``u_crossbar`` queue entries); ``shift`` +229.8 ps at SS
+  (its timing report), as in the first run.
+- Clocks: port registers within 28.9 ps of the mean arrival at SS in
+  ``func`` (limit 33.9 ps), clock-pin slew 31.5 ps at TT.
+- IR ``VDD`` 1.24% and ``VSS`` 1.11%, total power 163.5 mW on the
+  workload at TT, estimates as above.
+- Its figures are the top's rows in ``runs/signoff.csv``.
