@@ -1,7 +1,7 @@
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top
 .PHONY: own-checks check-physical check-physical-slice check-physical-top
 .PHONY: check-scan check-scan-slice check-scan-top check-xprop check-xprop-netlist latency-table
-.PHONY: check-flat-timing check-clocks placed-exports
+.PHONY: check-flat-timing check-clocks check-top-ir placed-exports
 
 -include tools/simulate.mk
 
@@ -50,7 +50,8 @@ top_views_env = SLICE_LEF=$(SLICE_VIEWS)/hcb_slice.lef SLICE_LIB_SLOW=$(SLICE_VI
   SLICE_LIB_FAST=$(SLICE_VIEWS)/hcb_slice_fast.lib SLICE_LIB_TYPICAL=$(SLICE_VIEWS)/hcb_slice_typical.lib
 
 # the project's own checks of a finished layout, after the sign-off command
-own-checks: check-physical check-scan check-xprop check-xprop-netlist latency-table check-flat-timing check-clocks
+own-checks: check-physical check-scan check-xprop check-xprop-netlist latency-table check-flat-timing check-clocks \
+  check-top-ir
 
 check-floorplan: check-floorplan-slice check-floorplan-top
 
@@ -147,6 +148,19 @@ check-clocks:
 	@mkdir -p $(CHECKS)/flat
 	@status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(call flat_run,$(mode),$(corner),flat_clocks))) exit $$status
+
+# static drop at the top with the slices' supply pins in pieces, where the sign-off command's
+# analysis ties each slice to the grid at its pin centres (signoff/pending, kippen_hcb:ir)
+SLICE_POWER_MW ?= $(shell awk -F, '$$1 == "hcb_slice" && $$2 == "power_mw" {print $$3}' runs/signoff.csv)
+SLICE_PIN_PIECE ?= 1.08
+
+check-top-ir:
+	@mkdir -p $(CHECKS)/ir
+	FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(TOP_FINAL_DEF) $(top_views_env) SLICE_POWER_MW='$(SLICE_POWER_MW)' \
+	  SLICE_PIN_PIECE=$(SLICE_PIN_PIECE) REPORTS=$(CHECKS)/ir \
+	  $(OPENROAD) -no_splash -threads 2 -exit scripts/check_top_ir.tcl > $(CHECKS)/ir/check_top_ir.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|PASSED|FAILED)' $(CHECKS)/ir/check_top_ir.log || tail -5 $(CHECKS)/ir/check_top_ir.log; \
+	  grep -q '^PASSED' $(CHECKS)/ir/check_top_ir.log && exit $$status; exit 1
 
 # netlists and placement parasitics of the placed layouts, for CHECK_STAGE=placed
 placed-exports: $(CHECKS)/placed/hcb_slice.v $(CHECKS)/placed/kippen_hcb.v
