@@ -23,7 +23,7 @@ kippen_hcb,exceptions,5
 kippen_hcb,hold_slack_ns,0.006767
 kippen_hcb,max_delays_ns,0.678168
 kippen_hcb,period_ns,0.678168
-kippen_hcb,power_mw,163.46
+kippen_hcb,power_mw,758.628
 kippen_hcb,setup_slack_ns,0.007443
 kippen_hcb,synth_cells,101755
 kippen_hcb,timed_endpoints,170427

@@ -126,7 +126,9 @@ clocks,levels,goals -j 12``), with only short probes beside it::
   both in the west half of the band, against 2%; total power 163 mW in the
   IR sessions. On top-28 ``VSS`` had dropped 10.6% on the edge rail.
   Power and IR rest on the SRAMs' typical-only views and the slices'
-  Liberty power, and are estimates.
+  Liberty power, and are estimates. The slice's own report was not in the
+  folder where the top's run reads it, so each slice counted with its
+  Liberty power alone; the second full run below counts its 148.8 mW.
 - LVS and the command's routing check pass with the new via stacks and
   the rerouted nets.
 - DRC passes on the same 452 of 2,256 windows as on top-28, with no
@@ -191,5 +193,98 @@ parasitics, electrical, power, corners) passed as well.
 - Clocks: port registers within 28.9 ps of the mean arrival at SS in
   ``func`` (limit 33.9 ps), clock-pin slew 31.5 ps at TT.
 - IR ``VDD`` 1.24% and ``VSS`` 1.11%, total power 163.5 mW on the
-  workload at TT, estimates as above.
+  workload at TT, estimates as above, with each slice at its Liberty power
+  alone, for the same reason as levels failed.
 - Its figures are the top's rows in ``runs/signoff.csv``.
+
+Second full sign-off run on top-30
+----------------------------------
+
+The whole command ran again on the same build (``signoff run
+signoff/kippen_hcb.toml -j 12 --record``, commit c4eab2d, nothing rebuilt),
+alone on the machine but for short probes and the own IR check below, with
+the slice's report in place at ``build/signoff/hcb_slice``::
+
+  OPEN  coverage     1 of 2 items passed, 236 s
+  OPEN  bench        11 of 12 items passed, 275 s
+  OPEN  mutants      0 of 1 items passed, 650 s
+  OPEN  gatesim      16 of 18 items passed, 951 s
+  PASS  slack        42 of 42 items passed, 1895 s
+  PASS  power        3 of 3 items passed, 2867 s
+  PASS  lvs          7 of 7 items passed, 3635 s
+  FAIL  ir           0 of 2 items passed, 4545 s
+          fail drop/VDD: 3.7176 % (at most 2), 26 mV at u_slice_sw (68.556, 122.064)
+          fail drop/VSS: 3.5161 % (at most 2), 24.6 mV at u_slice_sw (75.443, 107.933)
+  PASS  drc          3 of 3 items passed, 7542 s
+  PASS  exceptions   3 of 3 items passed, 13501 s
+  PASS  sdc          20 of 20 items passed, 13507 s
+  PASS  routing      6 of 6 items passed, 14910 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  OPEN  goals        0 of 4 items passed, 0 s
+  SIGNOFF FAIL kippen_hcb (not signed off): 22 passed; failed: ir; open:
+    bench, coverage, mutants, gatesim, levels, goals
+
+The other checks (lock, size, structure, design, placement, grid, equiv,
+crossings, macros, parasitics, electrical, corners, rtl, clocks and
+constrained) passed as well. levels and goals are now open, as listed.
+The run took 14,910 s.
+Slack is unchanged (setup +7.4 ps at SS, hold +6.8 ps at FF).
+
+The IR check failed for the first time on top-30. This run is the first to
+count each slice with the 148.8 mW of its own run (``note: each hcb_slice
+counts with the 148.8 mW of its own run``), and the total power rose from
+163.5 to 758.6 mW. The earlier IR passes counted each slice at its Liberty
+power alone.
+
+The cause lies in how the analysis feeds a hardened block. A probe in
+OpenROAD wrote the grid of ``VDD`` as a SPICE netlist (``write_pg_spice``)
+for the same layout with only the slices' power. It reproduced 3.71%. Each
+slice's current enters at one node, which is joined by 1 milliohm to 108
+grid nodes: the centre of each of the slice's 34 ``VDD`` M6 pin straps, the
+centre of the 32 nm piece that the abstract gives at each strap's end, and
+20 M1 and 20 M2 pieces at its west edge. The straps are 194 um long and
+carry the top's M7 vias every 10.8 um, so the current runs along 3.3 to 7.3
+um of strap to the nearest via. That M6 segment alone drops 13 to 19 mV of
+the 26 mV. The slice's own run takes the same straps whole as its ideal
+supply, so the two levels do not add up to the real drop.
+
+``make check-top-ir`` stands in for the two items, which are listed with a
+``tool:`` reason. It runs OpenROAD's static analysis on the top's final
+layout with the slice's ``VDD`` and ``VSS`` straps cut into 1.08 um pieces,
+which lets each slice's current enter along its straps. Layer resistance
+comes from the platform's per-um figures at minimum width, with M8 and M9
+at M7's value. The slices count 148.8 mW each (their own run), the prior
+macros 9 mW each, and the cells what the timing views give at the default
+activity (746 mW in all, against the command's 758.6 mW). Each run took
+16 to 19 minutes on 2 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice pins
+     - ``VDD``
+     - ``VSS``
+     - Verdict
+   * - whole straps (``SLICE_PIN_PIECE=0``)
+     - 3.72% at ``u_slice_sw``
+     - 3.51% at ``u_slice_sw``
+     - FAIL
+   * - 1.08 um pieces
+     - 1.70% (11.9 mV) at ``_156828_`` (73.764, 273.51)
+     - 1.68% (11.8 mV) at ``_148710_`` (73.602, 273.78)
+     - PASS
+
+With whole straps the check gives the command's figures, so its power and
+resistance are close to the command's. With the pieces, the worst node
+lies in the band between the two west slices, and with the slice's own
+0.93% the two levels add up to 2.63% of the 3% of the requirements. All of
+these figures rest on the SRAMs' typical-only views and are estimates.
+
+With the two IR items listed, ``--only ir -j 4`` on the same build ran
+beside a CI dry run and ended in 2,566 s::
+
+  OPEN  ir           0 of 2 items passed, 2566 s
+  SIGNOFF PARTIAL kippen_hcb (not signed off): 0 passed; open: ir
+
+No full run has been made since the rows were added, so no full run on the
+top has yet ended OPEN.
