@@ -61,7 +61,7 @@ $(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.sha
 
 $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha
 	SYNTH_TOP=kippen_hcb SYNTH_OUT=$(@D) SYNTH_FILES="$(TOP_SOURCES)" \
-	SYNTH_SDC=constraints/kippen_hcb/func.sdc SYNTH_MACROS="fakeram7_256x256" \
+	SYNTH_SDC=constraints/kippen_hcb/func.sdc SYNTH_MACROS="fakeram7_256x256 fakeram_256x64" \
 	SYNTH_BLACKBOX="" SYNTH_VIEWS="$(TOP_VIEWS)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	LIB_DIR=$(LIB_DIR) LEF_DIR=$(LEF_DIR) SIGNOFF_HELPER_DIR=$(SIGNOFF_HELPER_DIR) \
 	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
