@@ -26,9 +26,10 @@ set prior_master fakeram7_256x256
 set prior_orients {MY R0}
 set macro_halo 2.0
 set macro_lefs [list $platform/lef/fakeram7_256x256.lef $::env(SLICE_LEF)]
+# the bank macros' view is read for the derate of the top's constraints, which also serve flat timing
 set macro_libs [dict create \
-  ss [list $platform/lib/NLDM/fakeram7_256x256.lib $::env(SLICE_LIB_SLOW)] \
-  ff [list $platform/lib/NLDM/fakeram7_256x256.lib $::env(SLICE_LIB_FAST)]]
+  ss [list $platform/lib/NLDM/fakeram7_256x256.lib $platform/lib/NLDM/fakeram_256x64.lib $::env(SLICE_LIB_SLOW)] \
+  ff [list $platform/lib/NLDM/fakeram7_256x256.lib $platform/lib/NLDM/fakeram_256x64.lib $::env(SLICE_LIB_FAST)]]
 
 # pins by interface: edge, layers, span along the edge in um
 set clock_port clk

@@ -14,7 +14,8 @@ if {$corner eq "abstract"} {
   set skip_port_drivers 1
   set ::clock_tree_built 1
   set name [dict get {ss slow ff fast tt typical} $corner]
-  dict set macro_libs tt [list $platform/lib/NLDM/fakeram7_256x256.lib $::env(SLICE_LIB_TYPICAL)]
+  dict set macro_libs tt [list $platform/lib/NLDM/fakeram7_256x256.lib $platform/lib/NLDM/fakeram_256x64.lib \
+    $::env(SLICE_LIB_TYPICAL)]
   read_views $corner
   read_db $work/14_final.odb
   source $platform/setRC.tcl
