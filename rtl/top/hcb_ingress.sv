@@ -155,10 +155,13 @@ module hcb_ingress
   logic r0_beat;
   logic r0_ends;
   logic r0_closes;
+  logic rows_ready;
 
   // Only llr beats and injected ends go down the datapath, so a header or a dropped beat is taken
   // while the datapath holds, and a header is checked during the last passes of the codeblock before it.
-  assign consume = r0_valid & !end_pending & (!pipe_hold | (frame_state != FRAME_DATA));
+  // Tokens of a codeblock wait until the engine has loaded its rows, because their segments are
+  // formed from row_index.
+  assign consume = r0_valid & !end_pending & ((!pipe_hold & rows_ready) | (frame_state != FRAME_DATA));
   assign header_take = consume & r0_user;
   assign beat_take = consume & !r0_user & (frame_state == FRAME_DATA);
   assign drop_start = consume & !r0_user & (frame_state == FRAME_IDLE);
@@ -166,12 +169,12 @@ module hcb_ingress
   assign beat_misframed = beat_is_last ? !r0_last : r0_last;
 
   // token contents do not depend on the hold, which only enables the loads
-  assign r0_beat = r0_valid & !r0_user & (frame_state == FRAME_DATA) & !end_pending;
+  assign r0_beat = r0_valid & !r0_user & (frame_state == FRAME_DATA) & !end_pending & rows_ready;
   assign r0_ends = r0_beat & (beat_is_last | r0_last);
   assign beat_ends = r0_ends & !pipe_hold;
 
   // an injected end closes a codeblock whose header carried tlast
-  assign r0_closes = end_pending | (r0_valid & r0_user & (frame_state == FRAME_DATA));
+  assign r0_closes = rows_ready & (end_pending | (r0_valid & r0_user & (frame_state == FRAME_DATA)));
   assign end_take = r0_closes & !pipe_hold;
 
   // header decode, first register
@@ -286,7 +289,8 @@ module hcb_ingress
       h1_first <= field_first[RANGE_BITS-1:0];
       h1_groups <= field_groups[RANGE_BITS-1:0];
       h1_fields_small <= (field_e[31:E_BITS] == '0) & (field_k0[31:POS_BITS] == '0)
-                         & (field_ncb[31:POS_BITS] == '0) & (field_fs[31:POS_BITS] == '0)
+                         & (field_ncb[31:POS_BITS] == '0)
+                         & ((field_fs[31:POS_BITS] == '0) | (field_f == '0))
                          & (field_f[31:POS_BITS] == '0) & (field_first[31:RANGE_BITS] == '0)
                          & (field_groups[31:RANGE_BITS] == '0);
       h1_qm_ok <= qm_valid;
@@ -625,6 +629,19 @@ module hcb_ingress
     end
   end
 
+  // rows loaded for the last header taken
+  // The flag is set only when no younger header is in the engine, so that it never stands for the
+  // rows of an older one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_ready <= 1'b0;
+    end else if (header_take) begin
+      rows_ready <= 1'b0;
+    end else if (engine_step[3] & (engine_step[2:0] == '0)) begin
+      rows_ready <= 1'b1;
+    end
+  end
+
   // open words may be kept across beats
   // with repeats, a row's open word must not meet an update of a later row in the same beat or of an
   // earlier row in the next one; rows keep a fixed distance d L mod Nc (one llr less at times for
@@ -842,7 +859,7 @@ module hcb_ingress
       end else if (resolve) begin
         grant_wait <= 1'b0;
       end
-      if (end_pending & !pipe_hold) begin
+      if (end_take) begin
         end_pending <= 1'b0;
       end
       if (token_load) begin
