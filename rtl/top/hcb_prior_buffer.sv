@@ -398,20 +398,24 @@ module hcb_prior_buffer
   logic [EXPIRED-1:0]     expired;
   logic [ID_BITS-1:0]     expired_id [EXPIRED];
   logic [EXPIRED-1:0]     expired_match;
-  logic [EXPIRED-1:0]     expired_header;
+  logic [EXPIRED-1:0]     expired_first;
   logic [1:0]             expired_next;
   logic                   decide_late;
   logic                   apply_expire;
+  logic                   apply_late;
+  logic [EXPIRED-1:0]     apply_late_entry;
 
   for (genvar index = 0; index < EXPIRED; index++) begin : g_expired
     assign expired_match[index] = expired[index] & (expired_id[index] == packet_head_id);
-    assign expired_header[index] = header_arrived & (expired_id[index] == header_arrived_id);
   end
 
-  assign decide_late = packet_ready & !waiting & (|expired_match) & !later;
+  // an identifier that timed out twice has two records, and each late packet ends one
+  assign expired_first = expired_match & ~(expired_match - EXPIRED'(1));
+  assign decide_late = packet_ready & (|expired_match);
 
   logic apply_drop;
   logic drop_now;
+  logic settle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -420,22 +424,28 @@ module hcb_prior_buffer
       apply_discard <= 1'b0;
       apply_drop <= 1'b0;
       apply_expire <= 1'b0;
+      apply_late <= 1'b0;
+      apply_late_entry <= '0;
     end else if (step == STEP_EVALUATE) begin
       apply_expire <= decide_expire;
       apply_settle <= decide_use | decide_refuse | decide_keep | decide_expire;
       apply_ok <= decide_use;
       apply_discard <= decide_refuse;
-      apply_drop <= decide_discard | decide_late;
+      apply_drop <= decide_discard;
+      apply_late <= decide_late;
+      apply_late_entry <= decide_late ? expired_first : '0;
     end else begin
       apply_settle <= 1'b0;
       apply_ok <= 1'b0;
       apply_discard <= 1'b0;
       apply_drop <= 1'b0;
       apply_expire <= 1'b0;
+      apply_late <= 1'b0;
+      apply_late_entry <= '0;
     end
   end
 
-  // a header with the same identifier ends the record, so its own early packet is kept
+  // a record stays until its late packet is dropped, and each new one replaces the oldest
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expired <= '0;
@@ -444,7 +454,7 @@ module hcb_prior_buffer
       for (int index = 0; index < EXPIRED; index++) begin
         if (apply_expire & (expired_next == 2'(index))) begin
           expired[index] <= 1'b1;
-        end else if ((drop_now & expired_match[index]) | expired_header[index]) begin
+        end else if (apply_late_entry[index]) begin
           expired[index] <= 1'b0;
         end
       end
@@ -460,11 +470,14 @@ module hcb_prior_buffer
     end
   end
 
-  // a header taken at the port during the decision still saves its packet
-  assign drop_now = apply_drop & !(header_arrived & (header_arrived_id == packet_head_id));
+  // a header taken at the port during the decision still saves its packet, unless the packet is late
+  assign drop_now = apply_late | (apply_drop & !(header_arrived & (header_arrived_id == packet_head_id)));
   assign apply_advance = apply_ok | apply_discard | drop_now;
 
-  assign queue_pop = apply_settle;
+  // a late packet is dropped whatever the other rules decided, and the waiting codeblock keeps waiting. The
+  // override is applied here rather than in the decision to keep the record match off the decision paths.
+  assign settle = apply_settle & !apply_late;
+  assign queue_pop = settle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -476,7 +489,7 @@ module hcb_prior_buffer
 
   always_ff @(posedge clk) begin
     if (apply_advance) begin
-      list_ok[decide_pointer[SLOT_BITS-1:0]] <= apply_ok;
+      list_ok[decide_pointer[SLOT_BITS-1:0]] <= apply_ok & !apply_late;
     end
   end
 
@@ -490,7 +503,7 @@ module hcb_prior_buffer
       outcome_head <= '0;
       outcome_tail <= '0;
     end else begin
-      if (apply_settle) begin
+      if (settle) begin
         outcome_tail <= outcome_tail + 1'b1;
       end
       if (outcome_take) begin
@@ -500,7 +513,7 @@ module hcb_prior_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (apply_settle) begin
+    if (settle) begin
       outcome_bits[outcome_tail[SLOT_BITS-1:0]] <= apply_ok;
     end
   end
