@@ -199,13 +199,18 @@ named ``+test=...`` are runs of the testbench, and the models are in
        beat wait for nothing. A last beat can send up to 3, 4, 8, 12 or 16
        words to one slice for Qm = 1, 2, 4, 6 or 8, which take up to 4
        passes of four ports, and words for one bank leave one per cycle.
-       In ``+test=latency`` four multi-beat codeblocks sent alone leave 21
-       or 22 cycles after their last beat, not 20.
+       A row of the last beat that wraps past Nc or crosses the filler
+       takes one more pass for each further segment. In ``+test=latency``
+       four multi-beat codeblocks sent alone leave 21 or 22 cycles after
+       their last beat, not 20, and a single short codeblock whose words meet
+       in one bank leaves later still (Qm = 8, E = 8, k0 = 4,231,
+       Ncb = 4,232, range 0 to 66: 33 cycles).
      - minor
      - None in hardware, since a slice has four word ports. Without such
        waits the latency is 20, and each cycle that the last word of the
-       last beat waits is added to it. The requirements bound it at 23
-       without contention.
+       last beat waits, and each further pass, is added to it. The
+       requirements' limit of 23 cycles without contention applies when no
+       word of the last LLR beat waits for a port or a bank cycle.
      - ``+test=latency``, which still expects 20 for every codeblock and
        fails (listed as open)
    * - R25

@@ -160,12 +160,14 @@ holds positions ``64n`` to ``64n+63``.
 Header checks
 ~~~~~~~~~~~~~
 
-A codeblock header is accepted only if every condition below holds, with
-``F`` the filler count, ``Fs`` the filler start and ``Nc = Ncb - F``:
+A codeblock header is accepted if every condition below holds, and rejected
+otherwise, with ``F`` the filler count, ``Fs`` the filler start and
+``Nc = Ncb - F``:
 
 #. Qm is 1, 2, 4, 6 or 8.
 #. Ncb is at most 25,344, F is at most Ncb, and ``Nc`` is at least 64.
-#. If F is nonzero, ``Fs + F`` is at most Ncb.
+#. If F is nonzero, ``Fs + F`` is at most Ncb. Fs is not checked when F is
+   zero.
 #. k0 is below Ncb and does not lie in the filler range.
 #. E is nonzero, a multiple of Qm, at most 101,376 and at most ``8 Nc``.
 #. The output range has at least one group, and its first group plus its
@@ -192,7 +194,7 @@ when
 
 A misframed codeblock ends at the beat where the fault is seen. Beats after
 the last expected one are dropped up to and including the beat with
-``s_llr_tlast``. A beat with ``s_llr_tuser`` high always starts a new packet.
+``s_llr_tlast``, and are not counted again. A beat with ``s_llr_tuser`` high always starts a new packet.
 The misframed codeblock's storage is still read out and cleared, and its
 prior packet is matched as usual, but neither is sent. It takes its place in
 the output order as an empty packet flagged as a framing error, and it is
@@ -268,9 +270,14 @@ every beat, ``s_prior_tuser[8]`` is high on the first beat only, and
 
 Codeblocks in flight with the prior flag set must carry different
 identifiers. A prior packet may be sent before its codeblock's header, and
-buffered packets are kept while no codeblock waits for a prior. Packets are
-buffered whole before use. The buffer holds 512 beats, and a
-packet of more than 396 beats is cut after beat 396 and is malformed. A beat
+buffered packets are kept while no codeblock waits for a prior, apart from the
+late packet of a timed-out codeblock, which is discarded. Packets are
+buffered whole before use, in 256 rows of two beats and at most 32 packets.
+Each packet starts on a new row. ``s_prior_tready`` falls once more than 252
+rows or more than 28 packets are in use, so with no codeblock waiting the
+buffer takes 31 packets of one beat, 30 packets of three beats, or a packet of
+396 beats and 113 beats of the next. A packet of more than 396 beats is cut
+after beat 396 and is malformed. A beat
 with the start bit high always begins a new packet, and the packet it cuts
 short is malformed. A beat without the start bit outside a packet is dropped.
 
@@ -283,6 +290,8 @@ handled as follows:
 
    * - Oldest packet
      - Outcome
+   * - identifier of a timed-out codeblock whose packet has not arrived
+     - the packet is discarded, and the waiting codeblock keeps waiting
    * - identifier of the waiting codeblock, complete, right length
      - the codeblock is combined with it
    * - identifier of the waiting codeblock, wrong length or malformed
@@ -298,11 +307,24 @@ handled as follows:
      - the packet is discarded, and the waiting codeblock keeps waiting
 
 A packet with the waiting codeblock's identifier is used only once its last
-beat has arrived. The waiting codeblock times out when it is the oldest
-codeblock in the output order, all of its LLRs have been written, and its
-packet has not arrived whole within ``PRIOR_TIMEOUT`` cycles after that. It
-is then combined with zero and flagged as a prior error, and its packet is
-discarded when it arrives. Every discarded packet is counted in
+beat has arrived. While a codeblock waits, a
+packet that carries a later codeblock's identifier is kept if that header beat
+is transferred no later than 7 cycles after the packet's last beat, and
+discarded if it comes 8 or more cycles after it.
+
+The waiting codeblock times out when its packet has not arrived whole within
+``PRIOR_TIMEOUT`` cycles of the later of two events: the last beat of the
+packet before it in the output order entering the drain buffer, and its own
+commit in every slice. When no word of its last LLR beat waits, that commit
+reaches the tracker 13 cycles after the edge that accepts the last LLR beat.
+The timed-out codeblock is combined with zero and flagged as a prior error,
+and its packet is discarded when it arrives. The next packet that carries a
+timed-out codeblock's identifier is that codeblock's, and it is discarded
+even when a later codeblock with the same identifier has been accepted. Its
+packet must therefore still be sent. The buffer remembers the last four
+timed-out codeblocks whose packets have not arrived, and a fifth time-out
+replaces the oldest of them, whose late packet is then handled by the other
+rows of the table. Every discarded packet is counted in
 ``PRIOR_DISCARDS``, and every codeblock combined with zero for one of these
 reasons is counted in ``PRIOR_ERRORS``. A misframed codeblock settles its
 prior like any other.
@@ -329,7 +351,8 @@ answers. Configuration writes produce no packet.
    * - 10
      - framing error: empty packet of a misframed codeblock
    * - 11
-     - prior error: the codeblock was combined with zero
+     - prior error: the codeblock was combined with zero, also on the empty
+       packet of a misframed codeblock whose prior failed
    * - 15:12
      - zero
 
@@ -345,7 +368,8 @@ Registers
 ---------
 
 Registers are 32 bits wide. A configuration write sets a read-write register
-as soon as its header is accepted. A status read is answered in order on
+as soon as its header is accepted. Writes to read-only registers are
+ignored. A status read is answered in order on
 ``m_dec``, with the value at the time the answer is formed, so that counters
 include exactly the packets sent before it. Counters count up by one for each
 event and wrap at 2^32.
@@ -382,17 +406,20 @@ event and wrap at 2^32.
      - ``FRAME_ERRORS``
      - read
      - 0
-     - misframed packets and dropped runs
+     - misframed packets, counted as their packets are sent, and dropped
+       runs seen before the status read's header was accepted
    * - 0x05
      - ``PRIOR_ERRORS``
      - read
      - 0
-     - codeblocks combined with zero because of their prior
+     - codeblocks combined with zero because of their prior, counted as
+       their packets are sent
    * - 0x06
      - ``PRIOR_DISCARDS``
      - read
      - 0
-     - prior packets discarded
+     - prior packets discarded, counted when a packet is discarded, once it
+       has arrived whole, whatever the output order
    * - 0x07
      - ``SCRATCH``
      - read, write
@@ -409,7 +436,7 @@ cycles after each header beat while the header is checked and its storage
 allocated, while the tracker's 32 entries are full or the ring lacks room
 for the output range, and while the crossbar queues are near full. Codeblock
 headers, rejected ones included, and status reads each take a tracker entry
-until their packet is sent. A region of the ring is freed once it has been
+until the last beat of their packet has entered the drain buffer. A region of the ring is freed once it has been
 read out.
 
 The write latency of a word counts from the edge that accepts the beat
@@ -424,12 +451,17 @@ its prior packet was transferred no later than the codeblock's last LLR
 beat, and no word of the last LLR beat waits for a port or a bank cycle.
 Each cycle that the last word of that beat waits adds one cycle. Such a
 wait arises when the beat sends more than four words to one slice or two
-words to one bank.
+words to one bank. A row of that beat that wraps past Nc or crosses the
+filler takes one more pass for each further segment, and each pass adds one
+cycle. The requirements' limit of 23 cycles without contention applies when
+no word of the last LLR beat waits for a port or a bank cycle.
 
 Reset
 -----
 
-``rst_n`` must stay low for at least 8 cycles of ``clk``. While it is low,
+``rst_n`` is the ARESETn of all four streams: the LLR and prior sources,
+the decoder and HARQ memory are in reset while it is low. It must stay low
+for at least 8 cycles of ``clk``. While it is low,
 and from the cycle in which it falls, ``s_llr_tready``, ``s_prior_tready``,
 ``m_dec_tvalid`` and ``m_wb_tvalid`` are low. A packet that was being sent
 on ``m_dec`` or ``m_wb`` ends without ``tlast``. Reset empties the tracker,

@@ -332,7 +332,8 @@ Allocation
 
 Each slice keeps its part of every region in a ring of 16 x 256 = 4096 words,
 or 2048 groups, and the allocator gives every slice the same base. A region is
-allocated when its header is accepted and freed once it has been read out.
+allocated when its header is accepted and the ring's free groups number at
+least its range's groups, and it is freed once it has been read out.
 Regions are freed in the order they were allocated, so the ring is a head
 and a tail pointer. The ring holds five regions of the largest range (396
 groups). At 8 banks per slice it holds 1024 groups, which is still two of
@@ -430,8 +431,10 @@ so the buffer holds 256 rows or 512 beats. The buffer collects two beats and
 writes a row every other cycle, and it reads a row on the cycles between.
 That gives one beat in and one beat out in every cycle at any distance
 between the pointers. Each packet starts on a new row, so a packet of an odd
-number of beats leaves half a row unused. The buffer holds one packet of the
-largest range (396 beats) and 116 beats of the next.
+number of beats leaves half a row unused. The buffer keeps at most 32 packets,
+and ``s_prior_tready`` falls once more than 252 rows or 28 packets are in use.
+With no codeblock waiting it takes one packet of the largest range
+(396 beats) and 113 beats of the next.
 
 Packets are buffered whole and checked (identifier and length) before readout
 of their codeblock starts, so a wrong length is found before anything is
