@@ -379,7 +379,13 @@ takes one entry, and one credit, in every bank queue of every slice.
 The crossbar also keeps a short queue for each slice ahead of its register.
 With Qm = 8 one slice draws five or more of a beat's eight words in about one
 beat in nine, and four word ports would then cap ingress near 58 LLRs per
-cycle. The workload run reports the occupancy of these queues.
+cycle. Each queue is four lanes of two entries, one lane per word port. At 8
+banks per slice readout holds every bank far longer, so queued words wait
+longer for their bank, and each lane then takes three entries. That raises the
+sustained rate at 8 banks from 54.6 to 56.1 LLRs per cycle (mean of seeds 1
+to 16 of the workload run, ``make check-workload-banks``), and at 16 banks the
+crossbar is unchanged. The workload run reports the occupancy of these
+queues.
 
 Readout
 -------

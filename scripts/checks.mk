@@ -1,7 +1,7 @@
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top
 .PHONY: own-checks check-physical check-physical-slice check-physical-top
 .PHONY: check-scan check-scan-slice check-scan-top check-xprop check-xprop-netlist latency-table
-.PHONY: check-flat-timing check-clocks check-top-ir placed-exports
+.PHONY: check-flat-timing check-clocks check-top-ir placed-exports check-workload-banks
 
 -include tools/simulate.mk
 
@@ -51,7 +51,7 @@ top_views_env = SLICE_LEF=$(SLICE_VIEWS)/hcb_slice.lef SLICE_LIB_SLOW=$(SLICE_VI
 
 # the project's own checks of a finished layout, after the sign-off command
 own-checks: check-physical check-scan check-xprop check-xprop-netlist latency-table check-flat-timing check-clocks \
-  check-top-ir
+  check-top-ir check-workload-banks
 
 check-floorplan: check-floorplan-slice check-floorplan-top
 
@@ -129,6 +129,18 @@ latency-table:
 	commit=$$(git log -1 --format=%h -- rtl tb design.json designs); \
 	  git diff --quiet HEAD -- rtl tb design.json designs || commit=$$commit-modified; \
 	  tclsh scripts/latency_table.tcl '$(BENCH_LOG)' doc/write_latency.rst $$commit
+
+# sustained ingress on the mixed workload at eight banks per slice, from a copy of the RTL
+BANKS_RTL ?= rtl
+BANKS_DIR := $(CHECKS)/banks8
+BANKS_JOBS ?= 4
+BANKS_FILES = $(BANKS_DIR)/timescale.sv $(patsubst rtl/%,$(BANKS_DIR)/rtl/%,$(call design_files,design.json)) \
+  $(MEMORY_MODELS) tb/hcb_ref_model.sv tb/kippen_hcb_tb.sv $(CHECKS)/cells/asap7_L.v
+
+check-workload-banks: SIM_THREADS = 1
+check-workload-banks: $(CHECKS)/cells/asap7_L.v
+	BANKS_RTL=$(BANKS_RTL) BANKS_DIR=$(BANKS_DIR) BANKS_JOBS=$(BANKS_JOBS) \
+	  SIMULATE='$(call simulate,kippen_hcb_tb,$(BANKS_FILES))' bash scripts/check_workload_banks.sh
 
 # flat timing and the clock tree across both levels, in both modes at both corners
 FLAT_MODES := func shift

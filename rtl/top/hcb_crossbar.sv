@@ -36,7 +36,11 @@ module hcb_crossbar
 
   localparam int WORDS = 18;
   localparam int LANES = WRITE_PORTS;
-  localparam int DEPTH = 2;
+  // Below 16 banks the lane heads meet on one bank more often, so each lane takes a third entry
+  // to keep the sustained rate.
+  localparam int DEPTH = (BANKS_PER_SLICE < 16) ? 3 : 2;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int CREDIT_BITS = $clog2(BANK_QUEUE_DEPTH + 1);
 
   logic [SLICES*BANKS_PER_SLICE-1:0] credit_return;
@@ -63,9 +67,9 @@ module hcb_crossbar
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
 
-    // four lanes of two entries; entry n of the slice goes to lane n mod 4, so the oldest
+    // four lanes of DEPTH entries; entry n of the slice goes to lane n mod 4, so the oldest
     // four entries are the four lane heads, starting at lane head
-    logic [1:0]             count [LANES];
+    logic [COUNT_BITS-1:0]  count [LANES];
     logic                   entry_word [LANES][DEPTH];
     logic                   entry_marker [LANES][DEPTH];
     logic [BANK_BITS-1:0]   entry_bank [LANES][DEPTH];
@@ -142,7 +146,7 @@ module hcb_crossbar
         credit_ok[bank] = credit[bank] != '0;
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        head_ready[lane] = (count[lane] != 2'd0) & (head_marker[lane] ? &credit_ok : credit_ok[head_bank[lane]]);
+        head_ready[lane] = (count[lane] != '0) & (head_marker[lane] ? &credit_ok : credit_ok[head_bank[lane]]);
       end
       for (int lane = 0; lane < LANES; lane++) begin
         for (int other = 0; other < LANES; other++) begin
@@ -192,8 +196,8 @@ module hcb_crossbar
 
     // lanes, pointers and credits
     logic [LANES-1:0] lane_full;
-    logic [LANES-1:0] lane_read;
-    logic [LANES-1:0] lane_written;
+    logic [LANES-1:0][POINTER_BITS-1:0] lane_read;
+    logic [LANES-1:0][POINTER_BITS-1:0] lane_written;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -201,8 +205,8 @@ module hcb_crossbar
         tail <= '0;
         for (int lane = 0; lane < LANES; lane++) begin
           count[lane] <= '0;
-          lane_read[lane] <= 1'b0;
-          lane_written[lane] <= 1'b0;
+          lane_read[lane] <= '0;
+          lane_written[lane] <= '0;
         end
         for (int bank = 0; bank < BANKS_PER_SLICE; bank++) begin
           credit[bank] <= CREDIT_BITS'(BANK_QUEUE_DEPTH);
@@ -211,9 +215,13 @@ module hcb_crossbar
         head <= head + 2'(sent);
         tail <= tail + 2'(writes);
         for (int lane = 0; lane < LANES; lane++) begin
-          count[lane] <= count[lane] + 2'(lane_write[lane]) - 2'(send[lane]);
-          lane_read[lane] <= lane_read[lane] ^ send[lane];
-          lane_written[lane] <= lane_written[lane] ^ lane_write[lane];
+          count[lane] <= count[lane] + COUNT_BITS'(lane_write[lane]) - COUNT_BITS'(send[lane]);
+          if (send[lane]) begin
+            lane_read[lane] <= (lane_read[lane] == POINTER_BITS'(DEPTH - 1)) ? '0 : lane_read[lane] + 1'b1;
+          end
+          if (lane_write[lane]) begin
+            lane_written[lane] <= (lane_written[lane] == POINTER_BITS'(DEPTH - 1)) ? '0 : lane_written[lane] + 1'b1;
+          end
         end
         for (int bank = 0; bank < BANKS_PER_SLICE; bank++) begin
           if (bank_sent[bank] & !credit_return[slice*BANKS_PER_SLICE + bank]) begin
@@ -227,13 +235,13 @@ module hcb_crossbar
 
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_full[lane] = (count[lane] + 2'(lane_write[lane]) - 2'(send[lane])) == 2'(DEPTH);
+        lane_full[lane] = (count[lane] + COUNT_BITS'(lane_write[lane]) - COUNT_BITS'(send[lane])) == COUNT_BITS'(DEPTH);
       end
     end
 
     assign slice_full[slice] = |lane_full;
 
-    // two entries per lane with a read and a write pointer; the word fields of the entries and
+    // DEPTH entries per lane with a read and a write pointer; the word fields of the entries and
     // the pins are held inverted, because the kit's flip-flops have only an inverted output, so
     // the read selects through that output and the pins need no inverter
     always_ff @(posedge clk) begin
