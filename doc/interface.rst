@@ -512,7 +512,8 @@ Slice ports
 
 Each slice instance holds a quarter of every codeblock's storage. Every
 slice port is registered on both sides. The top selects slices, so the slice
-does not know its own position.
+does not know its own position. The widths below are those at 16 banks per
+slice.
 
 .. list-table::
    :header-rows: 1
@@ -586,11 +587,12 @@ does not know its own position.
      - 1, 4, 4
      - scan
 
-Word ``w`` (0 to 7) of output group ``b`` of a codeblock belongs to ring
-group ``g = (base + b) mod 2048``. It lies in slice ``w[1:0] xor h(g)``,
-bank ``2 q(g) + w[2]`` and row ``g div 8``. Here ``d(x)`` is the exclusive-or
-of the 2-bit digits of ``x``, ``h(g) = d(g)``, and
-``q(g) = (g mod 8) xor 2 d(g div 8)``. Neighbouring groups therefore never
+With ``P = BANKS_PER_SLICE / 2`` bank pairs, the ring of each slice holds
+``256 P`` groups (2,048 at 16 banks). Word ``w`` (0 to 7) of output group
+``b`` of a codeblock belongs to ring group ``g = (base + b) mod 256 P``. It
+lies in slice ``w[1:0] xor h(g)``, bank ``2 q(g) + w[2]`` and row
+``g div P``. Here ``d(x)`` is the exclusive-or of the 2-bit digits of ``x``,
+``h(g) = d(g)``, and ``q(g) = (g mod P) xor (2 d(g div P) mod P)``. Neighbouring groups therefore never
 share a bank, and the two words of a group in one slice lie in different
 banks. The same mapping is written out as functions in the package
 ``hcb_pkg``.
