@@ -114,9 +114,10 @@ package hcb_ref_model;
       open_packet = null;
     endfunction
 
-    // the test names a codeblock whose prior packet arrives after its time-out
+    // the test names the next codeblock with this identifier whose prior packet arrives after its
+    // time-out
     function void mark_late(int id);
-      late_ids[id] = 1;
+      late_ids[id] = late_ids.exists(id) ? late_ids[id] + 1 : 1;
     endfunction
 
     function longint position(order_entry entry, longint index);
@@ -252,7 +253,10 @@ package hcb_ref_model;
       entry.beats_expected = int'((entry.e + 63) / 64);
       entry.value = new[int'(entry.ncb)];
       foreach (entry.value[index]) entry.value[index] = 0;
-      if (entry.prior_flag && late_ids.exists(entry.id)) entry.prior_late = 1'b1;
+      if (entry.prior_flag && late_ids.exists(entry.id) && late_ids[entry.id] > 0) begin
+        entry.prior_late = 1'b1;
+        late_ids[entry.id]--;
+      end
       if (last) begin
         entry.misframed = 1'b1;
         state = IDLE;
@@ -362,6 +366,7 @@ package hcb_ref_model;
     // settle every prior in codeblock order by the prior table
     function void settle_priors();
       prior_packet head;
+      int timed_out[int];
       if (open_packet != null) close_packet();
       foreach (entries[index]) begin
         order_entry waiting;
@@ -371,6 +376,7 @@ package hcb_ref_model;
           if (waiting.prior_late) begin
             waiting.prior_error = 1'b1;
             waiting.prior_settled = 1'b1;
+            timed_out[waiting.id] = timed_out.exists(waiting.id) ? timed_out[waiting.id] + 1 : 1;
             break;
           end
           if (packets.size() == 0) begin
@@ -381,7 +387,14 @@ package hcb_ref_model;
             break;
           end
           head = packets[0];
-          if (head.id == waiting.id) begin
+
+          // The next packet with a timed-out identifier is the late one, even when a later
+          // codeblock with the same identifier waits now.
+          if (timed_out.exists(head.id) && timed_out[head.id] > 0) begin
+            timed_out[head.id]--;
+            waiting.discards++;
+            void'(packets.pop_front());
+          end else if (head.id == waiting.id) begin
             if (!head.complete && !head.malformed) begin
               faults.push_back($sformatf("codeblock %0d meets its own unfinished packet", waiting.id));
               waiting.prior_error = 1'b1;

@@ -932,6 +932,12 @@ module kippen_hcb_tb;
     int packet_index;
     int id;
     int groups;
+    int header_index;
+    int back_to_back[$];
+    longint filler_starts[4] = '{32768, 65536, 64'd2147483648, 64'd4294967295};
+    int before_qm[3] = '{2, 1, 2};
+    longint before_e[3] = '{2522, 2522, 1900};
+    longint before_k0[3] = '{250, 0, 0};
 
     plan.push_good();
 
@@ -1127,6 +1133,65 @@ module kippen_hcb_tb;
       void'(plan.push_codeblock(header, LLR_NONZERO));
       id = header.id;
     end
+
+    // tlast on a header after the codeblock before it has left: the next region starts at zero
+    header = plan.new_header(4, 5000, 23553, 20588, 2965, 2041);
+    void'(plan.push_codeblock(header, LLR_NONZERO, 0, 0, plan.packets_pushed));
+    header = plan.new_header(6, 888, 542, 297, 61, 60);
+    header.id = 35;
+    void'(plan.push_llr(header.pack(), 1'b1, 1'b1, 0, plan.packets_pushed));
+    plan.push_status(4);
+    header = plan.new_header(6, 6, 9610, 811, 8799, 926);
+    header.id = 31;
+    void'(plan.push_codeblock(header, LLR_NONZERO));
+
+    // the same with no LLR beat just before the header
+    header = plan.new_header(4, 5000, 23553, 20588, 2965, 2041);
+    void'(plan.push_codeblock(header, LLR_NONZERO, 0, 0, plan.packets_pushed));
+    header = plan.new_header(6, 888, 542, 297, 61, 60);
+    void'(plan.push_llr(header.pack(), 1'b1, 1'b1, 0, plan.packets_pushed));
+    header = plan.new_header(6, 888, 542, 297, 61, 60);
+    void'(plan.push_llr(header.pack(), 1'b1, 1'b1));
+    plan.push_status(4);
+    header = plan.new_header(6, 888, 542, 297, 61, 60);
+    void'(plan.push_llr(header.pack(), 1'b1, 1'b1));
+    void'(plan.push_codeblock(plan.new_header(6, 6, 9610, 811, 8799, 926), LLR_NONZERO));
+
+    // the same with the header in the cycle after the last LLR beat
+    header = plan.new_header(4, 5000, 23553, 20588, 2965, 2041);
+    last_index = plan.push_codeblock(header, LLR_NONZERO, 0, 0, plan.packets_pushed);
+    header = plan.new_header(6, 888, 542, 297, 61, 60);
+    back_to_back.push_back(plan.push_llr(header.pack(), 1'b1, 1'b1));
+    plan.push_status(4);
+    void'(plan.push_codeblock(plan.new_header(6, 6, 9610, 811, 8799, 926), LLR_NONZERO));
+
+    // tlast on a header while the codeblock before it is still being written. Whether a stray
+    // update lands depends on the data, so many codeblocks are sent.
+    for (int number = 0; number < 32; number++) begin
+      header = plan.new_header(2, 2522, 528, 0, 0, 527);
+      last_index = plan.push_codeblock(header, LLR_RANDOM, 0, 0, plan.packets_pushed);
+      header = plan.new_header(1, 3000, 560, 182, 283);
+      header.prior_flag = 1'b1;
+      back_to_back.push_back(plan.push_llr(header.pack(), 1'b1, 1'b1));
+      plan.push_prior(header.id, int'(header.group_count), 0, 0, last_index + 2);
+    end
+
+    // the same with row 0 of the codeblock before the header ending past the header's Nc
+    // Row 0 stops at 455, 410 and 422 against Nc 378 and filler start 283. An end token formed from
+    // those rows has two segments, and its stray words show up in the codeblock after the header.
+    foreach (before_qm[index]) begin
+      header = plan.new_header(before_qm[index], before_e[index], 528, 0, 0, before_k0[index]);
+      last_index = plan.push_codeblock(header, LLR_RANDOM, 0, 0, plan.packets_pushed);
+      header = plan.new_header(1, 3000, 560, 182, 283);
+      header.prior_flag = 1'b1;
+      back_to_back.push_back(plan.push_llr(header.pack(), 1'b1, 1'b1));
+      plan.push_prior(header.id, int'(header.group_count), 0, 0, last_index + 2);
+      header = plan.new_header(before_qm[index], before_e[index], 528, 0, 0, before_k0[index]);
+      void'(plan.push_codeblock(header, LLR_RANDOM, 0, 0, plan.packets_pushed));
+    end
+
+    // a filler start beyond Ncb counts for nothing while the filler count is zero
+    foreach (filler_starts[index]) void'(plan.push_codeblock(plan.new_header(2, 600, 1000, 0, filler_starts[index])));
     plan.push_register_dump(300);
 
     reset_into_segment(RESET_CYCLES + 2, 1'b0);
@@ -1138,6 +1203,12 @@ module kippen_hcb_tb;
     end
     run_segment();
     drain(64);
+    foreach (back_to_back[index]) begin
+      if (llr_edges[back_to_back[index]] != llr_edges[back_to_back[index] - 1] + 1) begin
+        fail($sformatf("bench: header %0d was not accepted in the cycle after the beat before it",
+                       back_to_back[index]));
+      end
+    end
     $display("errors: header %0d frame %0d prior %0d discards %0d", model.header_errors,
              model.frame_errors, model.prior_errors, model.prior_discards);
   endtask
@@ -1310,6 +1381,35 @@ module kippen_hcb_tb;
       plan.push_prior(header.id, int'(header.group_count), 0, 0, plan.llr_items.size());
       void'(plan.push_codeblock(header));
     end
+
+    // a codeblock times out, and its late packet comes ahead of the own packet of the next
+    // codeblock with the same identifier
+    plan.push_config(1, 32'd50, 0, plan.packets_pushed);
+    header = plan.new_header(2, 128, 192);
+    header.id = 7;
+    header.prior_flag = 1'b1;
+    plan.late_ids.push_back(header.id);
+    void'(plan.push_codeblock(header));
+    plan.push_config(1, 32'd100000, 0, plan.packets_pushed);
+    header = header.copy();
+    header_index = plan.llr_items.size();
+    void'(plan.push_codeblock(header));
+    plan.push_prior(header.id, int'(header.group_count), 30, 0, header_index + 1);
+    plan.push_prior(header.id, int'(header.group_count));
+
+    // the same with the own packet well behind the late one
+    plan.push_config(1, 32'd50, 0, plan.packets_pushed);
+    header = header.copy();
+    header.id = 40;
+    plan.late_ids.push_back(header.id);
+    void'(plan.push_codeblock(header));
+    plan.push_config(1, 32'd100000, 0, plan.packets_pushed);
+    header = header.copy();
+    header_index = plan.llr_items.size();
+    void'(plan.push_codeblock(header));
+    plan.push_prior(header.id, int'(header.group_count), 30, 0, header_index + 1);
+    plan.push_prior(header.id, int'(header.group_count), 40);
+    plan.push_config(1, 32'd1024, 0, plan.packets_pushed);
     plan.push_register_dump(50);
     reset_into_segment(RESET_CYCLES + 2, 1'b0);
     run_segment();
