@@ -16,6 +16,11 @@ report_scenes $work/reports/eco_before.txt
 # paths of logic depth; a higher price of period lets it size and buffer further.
 set_opt_config -area_per_period 20
 
+# Hold repair behind the tree pads the port inputs with delay cells sized for the fast corner. Left
+# barred here, they cannot be sized down where the slow corner then misses setup, as on the prior
+# inputs of top-31 (0.0 ps after this stage, -1.0 ps flat, with 24 ps of hold to spare).
+unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
+
 global_route -start_incremental
 
 # port buffers, again
@@ -75,6 +80,67 @@ repair_routed_timing -rounds 6 -setup_margin 8 -hold_margin $eco_hold_margin -al
   -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
   -route_args [list -output_drc $work/reports/eco_drc.rpt -verbose 1]
 check_placement
+
+# delay cells and port buffers on ends still short of the aim
+# Hold repair sizes the delay cells on the prior inputs for the fast corner, at which their clock
+# arrives late, so a few of them left the slow corner without setup margin while 24 ps of hold
+# remained (top-31). The port buffers are held against the repairs above, and the one at
+# s_llr_tvalid drives a clock gate's enable, which missed setup by 1.1 ps in the sign-off run on
+# top-31. Each such cell is sized one step at a time, and a step is kept only where setup gains
+# and hold keeps its margin.
+set setup_aim 8.0
+set delay_steps {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
+set buffer_steps {BUFx2 BUFx3 BUFx4f BUFx6f}
+set short {}
+foreach cell [get_cells -filter "ref_name =~ HB*xp67_ASAP7_75t_* || ref_name =~ BUF*_ASAP7_75t_*"] {
+  set out [get_pins -of_objects $cell -filter "direction == output"]
+  set slack [get_property $out slack_max]
+  if {$slack >= $setup_aim} {
+    continue
+  }
+  set master [get_property $cell ref_name]
+  regexp {^(\w+)_ASAP7_75t_(\w+)$} $master -> base flavour
+  if {[lsearch -exact $delay_steps $base] >= 0} {
+    lappend short [list $slack $cell $delay_steps]
+  } elseif {[[ord::get_db_block] findInst [get_full_name $cell]] ne "NULL"
+            && [[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]
+            && [lsearch -exact $buffer_steps $base] >= 0
+            && [llength [get_ports -quiet -of_objects [get_nets -of_objects \
+                 [get_pins -of_objects $cell -filter "direction == input"]]]] > 0} {
+    lappend short [list $slack $cell $buffer_steps]
+  }
+}
+global_route -start_incremental
+set sized 0
+foreach entry [lsort -real -index 0 $short] {
+  lassign $entry unused cell steps
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set out [get_pins -of_objects $cell -filter "direction == output"]
+  while {1} {
+    set master [get_property $cell ref_name]
+    regexp {^(\w+)_ASAP7_75t_(\w+)$} $master -> base flavour
+    set next [lindex $steps [expr {[lsearch -exact $steps $base] + 1}]]
+    set setup [get_property $out slack_max]
+    if {$next eq "" || $setup >= $setup_aim} {
+      break
+    }
+    replace_cell $cell ${next}_ASAP7_75t_$flavour
+    if {[get_property $out slack_min] < $eco_hold_margin || [get_property $out slack_max] <= $setup} {
+      replace_cell $cell $master
+      break
+    }
+    puts "sized [get_full_name $cell] from $master to ${next}_ASAP7_75t_$flavour, setup $setup to [get_property $out slack_max] ps"
+    incr sized
+  }
+  $inst setDoNotTouch $held
+}
+puts "sized $sized cells of [llength $short] on ends short of $setup_aim ps"
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $work/reports/eco_drc.rpt -verbose 1
 
 # the supply rail on the core's top edge (see edge_rail.tcl): its new via stacks go in once timing
 # is repaired, and the signal nets in their way are routed again around them
