@@ -762,10 +762,14 @@ rows beside the macros' 2 um halos, so the channel is 20 um and the arm
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 3b97d14, the last commit that changed
-``rtl/``. From then on an RTL change needs a reason from a report, a review
-or a failing test. The latency run of design review R24 is such a failing
-test, and may still call for one.
+The RTL was frozen at commit 3b97d14. From then on an RTL change needs a
+reason from a report, a review or a failing test. The slice's RTL has not
+changed since. The top's RTL changed for three failing testbench cases
+(a header that carries ``s_llr_tlast``, the late prior packet of a
+timed-out codeblock against a reused identifier, and a header with filler
+count 0 and a large filler start) and for the sustained rate at 8 banks per
+slice, which leaves 16 banks unchanged. The latency run of design review
+R24 is also a failing test, and may still call for a change.
 
 .. list-table::
    :header-rows: 1
@@ -781,8 +785,8 @@ test, and may still call for one.
      - 194 x 182 um
      - 61.7% of the core (slice-10)
    * - ``kippen_hcb``
-     - 101,763
-     - 139,016 (top-27 and top-28)
+     - 101,564
+     - 137,779 (top-31)
      - 476 x 464 um
      - band 100 um, north arm 88 um, prior channel 20 um
 
@@ -991,8 +995,8 @@ estimate of 35,000 plus the drain FIFO. Most of the excess, about 96,000
 cells, was in the write datapath from ``hcb_ingress`` to ``hcb_crossbar``.
 That datapath was reworked with the same boundary (per-slice lanes and
 ranked pass words, registers held inverted because the kit's flip-flops have
-an inverted output only), and the top now has 101,763 cells (commit
-3b97d14), under the 105,000 that sign-off allows for it. The slice has
+an inverted output only), and the top now has 101,564 cells (commit
+6749f89), under the 105,000 that sign-off allows for it. The slice has
 40,725 (commit e8d1058). No function is cut or padded to approach either
 estimate.
 
