@@ -276,7 +276,8 @@ buffered whole before use, in 256 rows of two beats and at most 32 packets.
 Each packet starts on a new row. ``s_prior_tready`` falls once more than 252
 rows or more than 28 packets are in use, so with no codeblock waiting the
 buffer takes 31 packets of one beat, 30 packets of three beats, or a packet of
-396 beats and 113 beats of the next. A packet of more than 396 beats is cut
+396 beats and 113 beats of the next. It is also low for one cycle after the
+last beat of a packet with an odd number of beats. A packet of more than 396 beats is cut
 after beat 396 and is malformed. A beat
 with the start bit high always begins a new packet, and the packet it cuts
 short is malformed. A beat without the start bit outside a packet is dropped.
@@ -309,8 +310,9 @@ handled as follows:
 A packet with the waiting codeblock's identifier is used only once its last
 beat has arrived. While a codeblock waits, a
 packet that carries a later codeblock's identifier is kept if that header beat
-is transferred no later than 7 cycles after the packet's last beat, and
-discarded if it comes 8 or more cycles after it.
+is transferred no later than 5 cycles after the packet's last beat, and
+discarded if it comes 9 or more cycles after it. Between 6 and 8 cycles
+either outcome can occur.
 
 The waiting codeblock times out when its packet has not arrived whole within
 ``PRIOR_TIMEOUT`` cycles of the later of two events: the last beat of the
