@@ -194,11 +194,11 @@ when
 
 A misframed codeblock ends at the beat where the fault is seen. Beats after
 the last expected one are dropped up to and including the beat with
-``s_llr_tlast``, and are not counted again. A beat with ``s_llr_tuser`` high always starts a new packet.
-The misframed codeblock's storage is still read out and cleared, and its
-prior packet is matched as usual, but neither is sent. It takes its place in
-the output order as an empty packet flagged as a framing error, and it is
-counted in ``FRAME_ERRORS``.
+``s_llr_tlast``, and are not counted again. A beat with ``s_llr_tuser`` high
+always starts a new packet. The misframed codeblock's storage is still read
+out and cleared, and its prior packet is matched as usual, but neither is
+sent. It takes its place in the output order as an empty packet flagged as a
+framing error, and it is counted in ``FRAME_ERRORS``.
 
 A configuration write or status read must carry ``s_llr_tlast`` on its header
 beat. Otherwise it has no effect, the beats up to ``s_llr_tlast`` are
@@ -270,17 +270,17 @@ every beat, ``s_prior_tuser[8]`` is high on the first beat only, and
 
 Codeblocks in flight with the prior flag set must carry different
 identifiers. A prior packet may be sent before its codeblock's header, and
-buffered packets are kept while no codeblock waits for a prior, apart from the
-late packet of a timed-out codeblock, which is discarded. Packets are
+buffered packets are kept while no codeblock waits for a prior, apart from
+the late packet of a timed-out codeblock, which is discarded. Packets are
 buffered whole before use, in 256 rows of two beats and at most 32 packets.
 Each packet starts on a new row. ``s_prior_tready`` falls once more than 252
 rows or more than 28 packets are in use, so with no codeblock waiting the
-buffer takes 31 packets of one beat, 30 packets of three beats, or a packet of
-396 beats and 113 beats of the next. It is also low for one cycle after the
-last beat of a packet with an odd number of beats. A packet of more than 396 beats is cut
-after beat 396 and is malformed. A beat
-with the start bit high always begins a new packet, and the packet it cuts
-short is malformed. A beat without the start bit outside a packet is dropped.
+buffer takes 31 packets of one beat, 30 packets of three beats, or a packet
+of 396 beats and 113 beats of the next. It is also low for one cycle after
+the last beat of a packet with an odd number of beats. A packet of more than
+396 beats is cut after beat 396 and is malformed. A beat with the start bit
+high always begins a new packet, and the packet it cuts short is malformed.
+A beat without the start bit outside a packet is dropped.
 
 The codeblock that waits for a prior is the oldest accepted codeblock with its
 prior flag set whose prior is not settled. The oldest buffered packet is then
@@ -438,25 +438,25 @@ cycles after each header beat while the header is checked and its storage
 allocated, while the tracker's 32 entries are full or the ring lacks room
 for the output range, and while the crossbar queues are near full. Codeblock
 headers, rejected ones included, and status reads each take a tracker entry
-until the last beat of their packet has entered the drain buffer. A region of the ring is freed once it has been
-read out.
+until the last beat of their packet has entered the drain buffer. A region
+of the ring is freed once it has been read out.
 
 The write latency of a word counts from the edge that accepts the beat
-supplying its last LLR to the edge at which its bank samples the write. It is
-exactly 10 cycles for every bank of every slice for a word that waits for no
-queue entry, port or bank cycle. A codeblock of a single word, sent when no
-other traffic is in flight, never waits. The early-decode latency counts from the edge that accepts a
-codeblock's last LLR beat to the edge that transfers its first beat on
-``m_dec``. It is exactly 20 cycles when no other traffic is in flight,
-``m_dec_tready`` is high, the codeblock has no prior or the last beat of
-its prior packet was transferred no later than the codeblock's last LLR
-beat, and no word of the last LLR beat waits for a port or a bank cycle.
-Each cycle that the last word of that beat waits adds one cycle. Such a
-wait arises when the beat sends more than four words to one slice or two
-words to one bank. A row of that beat that wraps past Nc or crosses the
-filler takes one more pass for each further segment, and each pass adds one
-cycle. The requirements' limit of 23 cycles without contention applies when
-no word of the last LLR beat waits for a port or a bank cycle.
+supplying its last LLR to the edge at which its bank samples the write. It
+is exactly 10 cycles for every bank of every slice for a word that waits for
+no queue entry, port or bank cycle. A codeblock of a single word, sent when
+no other traffic is in flight, never waits. The early-decode latency counts
+from the edge that accepts a codeblock's last LLR beat to the edge that
+transfers its first beat on ``m_dec``. It is exactly 20 cycles when no other
+traffic is in flight, ``m_dec_tready`` is high, the codeblock has no prior
+or the last beat of its prior packet was transferred no later than the
+codeblock's last LLR beat, and no word of the last LLR beat waits for a port
+or a bank cycle. Each cycle that the last word of that beat waits adds one
+cycle. Such a wait arises when the beat sends more than four words to one
+slice or two words to one bank. A row of that beat that wraps past Nc or
+crosses the filler takes one more pass for each further segment, and each
+pass adds one cycle. The requirements' limit of 23 cycles without contention
+applies when no word of the last LLR beat waits for a port or a bank cycle.
 
 Reset
 -----
@@ -593,8 +593,8 @@ With ``P = BANKS_PER_SLICE / 2`` bank pairs, the ring of each slice holds
 ``256 P`` groups (2,048 at 16 banks). Word ``w`` (0 to 7) of output group
 ``b`` of a codeblock belongs to ring group ``g = (base + b) mod 256 P``. It
 lies in slice ``w[1:0] xor h(g)``, bank ``2 q(g) + w[2]`` and row
-``g div P``. Here ``d(x)`` is the exclusive-or of the 2-bit digits of ``x``,
-``h(g) = d(g)``, and ``q(g) = (g mod P) xor (2 d(g div P) mod P)``. Neighbouring groups therefore never
-share a bank, and the two words of a group in one slice lie in different
-banks. The same mapping is written out as functions in the package
-``hcb_pkg``.
+``g div P``. Here ``d(x)`` is the exclusive-or of the 2-bit digits of
+``x``, ``h(g) = d(g)``, and ``q(g) = (g mod P) xor (2 d(g div P) mod P)``.
+Neighbouring groups therefore never share a bank, and the two words of a
+group in one slice lie in different banks. The same mapping is written out as functions
+in the package ``hcb_pkg``.

@@ -436,6 +436,16 @@ their figures are marked so.
      - 0
      - see record
      - e8c5cff
+   * - `top-31 <top_31.rst>`_
+     - ``kippen_hcb``
+     - final
+     - +5.8
+     - 0
+     - +6.9
+     - 6,588
+     - 0
+     - see record
+     - a384050
    * - `check-02 <check_02.rst>`_
      - both
      - detailed placement

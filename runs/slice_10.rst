@@ -182,3 +182,33 @@ slice-10's ECO stage again with the top's edge-rail step at its end:
 
 The step is not in the slice's flow: it changes the slice's layout and
 views, and with them the top's build from synthesis on.
+
+Fourth sign-off run on slice-10
+-------------------------------
+
+The slice's RTL did not change when the top's RTL was mended for three
+faults at the ports, and its rebuild from synthesis gave slice-10's layout
+again: the same 40,725 synthesized and 55,414 placed cells, setup +18.5 ps
+at SS and hold +7.3 ps at FF by the flow's extraction, and 0 router markers.
+The whole sign-off command ran on that build with the testbench of c95da65,
+which carries the new cases, and with the pending rows of gate-level
+simulation keyed by the latency run's items and those of coverage and
+mutants by their run item (``signoff run signoff/hcb_slice.toml -j 6
+--record``, 1,388 s)::
+
+  OPEN  coverage     1 of 2 items passed, 875 s
+  OPEN  bench        11 of 12 items passed, 1063 s
+  OPEN  mutants      0 of 1 items passed, 1168 s
+  OPEN  gatesim      16 of 18 items passed, 1174 s
+  PASS  ir           2 of 2 items passed, 1310 s
+  PASS  drc          3 of 3 items passed, 1388 s
+  SIGNOFF OPEN hcb_slice (not signed off): 23 passed; open: bench, coverage, mutants, gatesim
+
+The open items are the latency run alone (``bench`` run/test=latency,
+``coverage`` and ``mutants`` run, ``gatesim`` synth/test=latency and
+final/test=latency). Every new case of the errors and prior_timing runs
+passed on the RTL and on both netlists. The figures equal the third run's:
+setup +22.5 ps at SS in ``func``, hold +6.4 ps at FF, IR ``VSS`` 0.93% and
+``VDD`` 0.64% (estimates), 148.8 mW, the workload at 57.07 LLRs per cycle,
+and DRC on 76 of 380 windows with no marker beyond the stock rules. Its row
+in ``runs/signoff.csv`` is unchanged.
