@@ -93,3 +93,83 @@ constraints do, and the top's hand-off constraints
 (``kippen_hcb_func.sdc``) carry the same two lines. In ``shift`` the worst
 end is the reset's recovery path through ``rst_n`` (+172.8 ps), which the
 ECO stage does not touch.
+
+Sign-off run on top-31
+----------------------
+
+The whole sign-off command ran on the build of a384050 with the slice's
+fourth run on slice-10 in place (``signoff run signoff/kippen_hcb.toml -j 12
+--record``, 7,437 s). A first try beside other jobs was stopped by the
+machine's memory limit after about 10 minutes; the command's own process reaches
+17.7 GB and its tools another 18 GB at once. The run alone::
+
+  PASS  equiv        6 of 6 items passed, 366 s
+  OPEN  gatesim      16 of 18 items passed, 624 s
+  PASS  slack        42 of 42 items passed, 1530 s
+  PASS  lvs          7 of 7 items passed, 1778 s
+  OPEN  ir           0 of 2 items passed, 2056 s
+  PASS  rtl          7 of 7 items passed, 2953 s
+  PASS  routing      6 of 6 items passed, 3607 s
+  PASS  drc          3 of 3 items passed, 4157 s
+  PASS  exceptions   3 of 3 items passed, 7434 s
+  PASS  constrained  19 of 19 items passed, 7436 s
+  FAIL  clocks       9 of 10 items passed, 7436 s
+          fail port_skew/func/SS/clk: 0.038857 ns (at most 0.033908), u_egress.m_wb_tuser[8]$_DFFE_PP_/CLK at 0.4985, mean 0.4597; 17 of 2627 port registers over
+  PASS  sdc          20 of 20 items passed, 7437 s
+  SIGNOFF FAIL kippen_hcb (not signed off): 21 passed; failed: clocks; open: bench, coverage, mutants, gatesim, ir, levels, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-30 (second full run)
+     - top-31
+   * - setup at SS / TT / FF, ``func``
+     - +7.4 / +91.0 / +121.5 ps
+     - +7.7 / +90.0 / +129.5 ps
+   * - hold at FF
+     - +6.8 ps
+     - +5.2 ps
+   * - ``shift`` setup at SS
+     - +229.8 ps
+     - +180.7 ps
+   * - IR, the command's analysis (``tool:`` rows)
+     - 3.72% and 3.52%
+     - 3.72% and 3.52%
+   * - IR, ``make check-top-ir`` (estimates)
+     - 1.70% and 1.68%
+     - 1.37% and 1.56%
+   * - power (slices at their own 148.8 mW)
+     - 758.6 mW
+     - 761.8 mW
+   * - DRC beyond the stock rules, windows
+     - 0, 452
+     - 0, 452
+   * - placed cells at the top
+     - 139,016
+     - 137,779
+
+The open items other than ``clocks`` are the latency run's (design review
+R24), the two IR items, whose ``tool:`` reason the run confirmed with the same
+figures, ``levels`` (the slice's report says OPEN) and the goals that the
+latency run does not print.
+
+The miss in ``clocks``: the write-back stream's ``tuser`` and ``tlast``
+registers get their clock 34.7 to 38.9 ps after the mean of the top's
+registers at SS (459.7 ps), against 5% of the period. TT and FF pass
+(33.6 and 31.1 ps). top-30's tree kept them within the limit. The tree stage
+balances registers without a bound on port registers, and neither the
+repairs nor the ECO stage touch the clock. It is listed in
+``signoff/pending`` with its figure, and no run has yet confirmed the
+verdict with it listed. The run's figures replace top-30's in
+``runs/signoff.csv``.
+
+Own checks on top-31 (a384050): ``make check-physical`` (top SLVT 29.4% of
+137,779 cells, aspect 1.026:1, channel 11.9 um), ``make check-scan`` (20
+chains, 101,467 flops), ``make check-xprop`` and ``check-xprop-netlist``,
+``make check-flat-timing`` and ``check-clocks`` (figures above),
+``make check-top-ir`` (``VDD`` 1.37%, ``VSS`` 1.56%), ``make latency-table``
+and ``make check-workload-banks`` (56.130) passed. ``make equiv-top`` proved
+the final netlist equal to the RTL, and ``make check-floorplan`` passed at
+both levels. A fresh build of both levels in a clean clone gave the same
+final netlist and summary as this build.
