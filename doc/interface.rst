@@ -323,10 +323,10 @@ The timed-out codeblock is combined with zero and flagged as a prior error,
 and its packet is discarded when it arrives. The next packet that carries a
 timed-out codeblock's identifier is that codeblock's, and it is discarded
 even when a later codeblock with the same identifier has been accepted. Its
-packet must therefore still be sent. The buffer remembers the last four
-timed-out codeblocks whose packets have not arrived, and a fifth time-out
-replaces the oldest of them, whose late packet is then handled by the other
-rows of the table. Every discarded packet is counted in
+packet must therefore still be sent. The buffer holds up to 16 timed-out
+codeblocks whose packets have not arrived. While it holds 16, the waiting
+codeblock does not time out, and it keeps waiting until one of those packets
+arrives. Every discarded packet is counted in
 ``PRIOR_DISCARDS``, and every codeblock combined with zero for one of these
 reasons is counted in ``PRIOR_ERRORS``. A misframed codeblock settles its
 prior like any other.

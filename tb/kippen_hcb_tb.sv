@@ -1409,9 +1409,65 @@ module kippen_hcb_tb;
     void'(plan.push_codeblock(header));
     plan.push_prior(header.id, int'(header.group_count), 30, 0, header_index + 1);
     plan.push_prior(header.id, int'(header.group_count), 40);
+
     plan.push_config(1, 32'd1024, 0, plan.packets_pushed);
     plan.push_register_dump(50);
     reset_into_segment(RESET_CYCLES + 2, 1'b0);
+    run_segment();
+    drain(64);
+
+    // five codeblocks time out, and their late packets come back to back ahead of the own packet
+    // of a codeblock that reuses the first identifier
+    plan.clear();
+    plan.push_config(1, 32'd50);
+    header = plan.new_header(2, 128, 192);
+    header.prior_flag = 1'b1;
+    for (int number = 0; number < 5; number++) begin
+      header = header.copy();
+      header.id = 40 + number;
+      plan.late_ids.push_back(header.id);
+      void'(plan.push_codeblock(header));
+    end
+    plan.push_config(1, 32'd100000, 0, plan.packets_pushed);
+    header = header.copy();
+    header.id = 40;
+    header_index = plan.llr_items.size();
+    void'(plan.push_codeblock(header));
+    for (int number = 0; number < 5; number++) begin
+      plan.push_prior(40 + number, int'(header.group_count), number == 0 ? 30 : 0, 0, header_index + 1);
+    end
+    plan.push_prior(header.id, int'(header.group_count));
+    plan.push_register_dump(50);
+    reset_into_segment(RESET_CYCLES, 1'b0);
+    run_segment();
+    drain(64);
+
+    // seventeen codeblocks time out, one more than the buffer holds records for, so the last one
+    // waits until the first late packet arrives, and times out in the gap before the others; a
+    // codeblock that then reuses the first identifier is combined with its own packet
+    plan.clear();
+    plan.push_config(1, 32'd50);
+    header = plan.new_header(2, 128, 192);
+    header.prior_flag = 1'b1;
+    for (int number = 0; number < 17; number++) begin
+      header = header.copy();
+      header.id = 100 + number;
+      plan.late_ids.push_back(header.id);
+      header_index = plan.llr_items.size();
+      void'(plan.push_codeblock(header));
+    end
+    for (int number = 0; number < 17; number++) begin
+      plan.push_prior(100 + number, int'(header.group_count), number == 0 ? 3000 : (number == 1 ? 500 : 0), 0,
+                      header_index + 1);
+    end
+    plan.push_config(1, 32'd100000, 0, plan.packets_pushed);
+    header = header.copy();
+    header.id = 100;
+    header_index = plan.llr_items.size();
+    void'(plan.push_codeblock(header));
+    plan.push_prior(header.id, int'(header.group_count), 30, 0, header_index + 1);
+    plan.push_register_dump(50);
+    reset_into_segment(RESET_CYCLES, 1'b0);
     run_segment();
     drain(64);
   endtask

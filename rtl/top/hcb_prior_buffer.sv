@@ -390,18 +390,18 @@ module hcb_prior_buffer
   assign decide_refuse = packet_ready & waiting & same_id & !length_ok;
   assign decide_keep = packet_ready & waiting & !same_id & later;
   assign decide_discard = packet_ready & waiting & !same_id & !later;
-  assign decide_expire = !packet_ready & waiting & timeout_hit;
-
-  // late packets of the last timed-out codeblocks are dropped when they arrive, even with no codeblock waiting
-  localparam int EXPIRED = 4;
+  // late packets of timed-out codeblocks are dropped when they arrive, even with no codeblock waiting. A
+  // record is kept for each such codeblock until its packet arrives, and while every record is held the
+  // waiting codeblock does not time out, so that no late packet ever meets the other rows of the table.
+  localparam int EXPIRED = 16;
 
   logic [EXPIRED-1:0]     expired;
   logic [ID_BITS-1:0]     expired_id [EXPIRED];
   logic [EXPIRED-1:0]     expired_match;
   logic [EXPIRED-1:0]     expired_first;
-  logic [1:0]             expired_next;
+  logic [EXPIRED-1:0]     expired_free;
+  logic [EXPIRED-1:0]     expired_next;
   logic                   decide_late;
-  logic                   apply_expire;
   logic                   apply_late;
   logic [EXPIRED-1:0]     apply_late_entry;
 
@@ -413,6 +413,11 @@ module hcb_prior_buffer
   assign expired_first = expired_match & ~(expired_match - EXPIRED'(1));
   assign decide_late = packet_ready & (|expired_match);
 
+  // the first free record takes the next time-out
+  assign expired_free = ~expired;
+  assign expired_next = expired_free & ~(expired_free - EXPIRED'(1));
+  assign decide_expire = !packet_ready & waiting & timeout_hit & (|expired_free);
+
   logic apply_drop;
   logic drop_now;
   logic settle;
@@ -423,11 +428,9 @@ module hcb_prior_buffer
       apply_ok <= 1'b0;
       apply_discard <= 1'b0;
       apply_drop <= 1'b0;
-      apply_expire <= 1'b0;
       apply_late <= 1'b0;
       apply_late_entry <= '0;
     end else if (step == STEP_EVALUATE) begin
-      apply_expire <= decide_expire;
       apply_settle <= decide_use | decide_refuse | decide_keep | decide_expire;
       apply_ok <= decide_use;
       apply_discard <= decide_refuse;
@@ -439,34 +442,35 @@ module hcb_prior_buffer
       apply_ok <= 1'b0;
       apply_discard <= 1'b0;
       apply_drop <= 1'b0;
-      apply_expire <= 1'b0;
       apply_late <= 1'b0;
       apply_late_entry <= '0;
     end
   end
 
-  // a record stays until its late packet is dropped, and each new one replaces the oldest
+  // a record stays until its late packet is dropped
+  logic [EXPIRED-1:0] apply_expire_entry;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      expired <= '0;
-      expired_next <= '0;
+      apply_expire_entry <= '0;
     end else begin
-      for (int index = 0; index < EXPIRED; index++) begin
-        if (apply_expire & (expired_next == 2'(index))) begin
-          expired[index] <= 1'b1;
-        end else if (apply_late_entry[index]) begin
-          expired[index] <= 1'b0;
-        end
-      end
-      if (apply_expire) begin
-        expired_next <= expired_next + 1'b1;
-      end
+      apply_expire_entry <= ((step == STEP_EVALUATE) & decide_expire) ? expired_next : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (apply_expire) begin
-      expired_id[expired_next] <= waiting_id;
+    if (!rst_n) begin
+      expired <= '0;
+    end else begin
+      expired <= (expired | apply_expire_entry) & ~apply_late_entry;
+    end
+  end
+
+  for (genvar index = 0; index < EXPIRED; index++) begin : g_expired_id
+    always_ff @(posedge clk) begin
+      if (apply_expire_entry[index]) begin
+        expired_id[index] <= waiting_id;
+      end
     end
   end
 
