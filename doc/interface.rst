@@ -319,6 +319,12 @@ The waiting codeblock times out when its packet has not arrived whole within
 packet before it in the output order entering the drain buffer, and its own
 commit in every slice. When no word of its last LLR beat waits, that commit
 reaches the tracker 13 cycles after the edge that accepts the last LLR beat.
+A packet counts as arrived zero to three cycles after the edge that transfers
+its last beat, by the phase of the buffer's row writes and three-cycle
+decision. For such a codeblock, a packet whose last beat is transferred up to
+10 + ``PRIOR_TIMEOUT`` cycles after the edge that accepts the last LLR beat is
+in time, one transferred 14 + ``PRIOR_TIMEOUT`` cycles or more after it is
+late, and between the two either outcome can occur.
 The timed-out codeblock is combined with zero and flagged as a prior error,
 and its packet is discarded when it arrives. The next packet that carries a
 timed-out codeblock's identifier is that codeblock's, and it is discarded

@@ -379,13 +379,12 @@ takes one entry, and one credit, in every bank queue of every slice.
 The crossbar also keeps a short queue for each slice ahead of its register.
 With Qm = 8 one slice draws five or more of a beat's eight words in about one
 beat in nine, and four word ports would then cap ingress near 58 LLRs per
-cycle. Each queue is four lanes of two entries, one lane per word port. At 8
-banks per slice readout holds every bank far longer, so queued words wait
-longer for their bank, and each lane then takes three entries. That raises the
-sustained rate at 8 banks from 54.6 to 56.1 LLRs per cycle (mean of seeds 1
-to 16 of the workload run, ``make check-workload-banks``), and at 16 banks the
-crossbar is unchanged. The workload run reports the occupancy of these
-queues.
+cycle. Each queue is four lanes, one lane per word port, of two entries at 16
+banks per slice. Below 16 banks readout holds every bank far longer, so queued
+words wait longer for their bank, and each lane takes three entries, which
+gives 56.1 LLRs per cycle at 8 banks (mean of seeds 1 to 16 of the workload
+run, ``make check-workload-banks``). The workload run reports the occupancy of
+these queues.
 
 Readout
 -------
@@ -436,7 +435,8 @@ The four ``fakeram7_256x256`` macros form one row of 1024 bits (two beats),
 so the buffer holds 256 rows or 512 beats. The buffer collects two beats and
 writes a row every other cycle, and it reads a row on the cycles between.
 That gives one beat in and one beat out in every cycle at any distance
-between the pointers. Each packet starts on a new row, so a packet of an odd
+between the pointers, except for the cycle after the last beat of a packet
+with an odd number of beats. Each packet starts on a new row, so a packet of an odd
 number of beats leaves half a row unused. The buffer keeps at most 32 packets,
 and ``s_prior_tready`` falls once more than 252 rows or 28 packets are in use.
 With no codeblock waiting it takes one packet of the largest range
@@ -763,13 +763,8 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL was frozen at commit 3b97d14. From then on an RTL change needs a
-reason from a report, a review or a failing test. The slice's RTL has not
-changed since. The top's RTL changed for three failing testbench cases
-(a header that carries ``s_llr_tlast``, the late prior packet of a
-timed-out codeblock against a reused identifier, and a header with filler
-count 0 and a large filler start) and for the sustained rate at 8 banks per
-slice, which leaves 16 banks unchanged. The latency run of design review
-R24 is also a failing test, and may still call for a change.
+reason from a report, a review or a failing test. The latency run of design
+review R24 is a failing test, and may still call for a change.
 
 .. list-table::
    :header-rows: 1
