@@ -9,7 +9,7 @@ $(TOP_LAYOUT)/8_clock_tree.key: tools/clock_tree.tcl $(SLICE_VIEW_FILES)
 $(TOP_LAYOUT)/9_tree_repair.key: flow/tree_repair.tcl
 $(TOP_LAYOUT)/10_global_route.key: flow/global_route.tcl
 $(TOP_LAYOUT)/11_detail_route.key: flow/detail_route.tcl
-$(TOP_LAYOUT)/12_eco.key: flow/eco.tcl flow/kippen_hcb/edge_rail.tcl
+$(TOP_LAYOUT)/12_eco.key: flow/eco.tcl flow/kippen_hcb/edge_rail.tcl flow/kippen_hcb/port_skew.tcl
 $(TOP_LAYOUT)/14_final.key: flow/final.tcl
 
 # routed timing in every mode and corner on extracted parasitics, clocks and router markers

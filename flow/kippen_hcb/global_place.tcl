@@ -33,7 +33,43 @@ proc region_members {patterns} {
   return $members
 }
 
-set strip_members [region_members $north_strip_cells]
+# the clock gates of the members, where a gate clocks only members
+# A gate outside the region was placed by its enable's logic: on top-32 the two inferred gates of
+# the write-back tuser and tlast registers stood 180 um south of their registers at the north
+# edge, and the shared enable logic from m_wb_tready was pulled after them.
+proc add_clock_gates {members} {
+  set gates {}
+  dict for {name inst} $members {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict set gates [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set added 0
+  dict for {name gate} $gates {
+    if {[dict exists $members $name]} {
+      continue
+    }
+    set inside 1
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && ![dict exists $members [[$iterm getInst] getName]]} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      dict set members $name $gate
+      incr added
+    }
+  }
+  puts "clock gates joining a region: $added"
+  return $members
+}
+
+set strip_members [add_clock_gates [region_members $north_strip_cells]]
 foreach port [get_ports $north_strip_ports] {
   set net [[$block findBTerm [get_full_name $port]] getNet]
   foreach iterm [$net getITerms] {
@@ -45,6 +81,7 @@ foreach port [get_ports $north_strip_ports] {
 }
 
 set channel_members [region_members $prior_channel_cells]
+set channel_members [add_clock_gates $channel_members]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $prior_master} {
     continue
