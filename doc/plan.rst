@@ -813,7 +813,9 @@ macros' write pins are placed in that channel, and the port registers of
 both north streams in the strip above the macros. Both are held there by
 placement regions during global placement only, because cells added later,
 such as clock and repair buffers, belong to no region and would otherwise be
-kept out of those rows.
+kept out of those rows. A clock gate whose registers all belong to a region
+joins it, so that the gate stands by its registers and its enable logic by
+the port.
 
 Keeping the macros out of the center leaves it to the crossbar, allocator,
 tracker, readout, drain FIFO and the slice port registers. Ingress registers
@@ -879,7 +881,10 @@ Partition budgets
 Every slice port is registered on both sides, with the top's register at the
 slice pins. Budgets count from the mean clock arrival at each level's
 registers, so insertion delay lies outside them, and each level keeps its
-port registers within 30 ps of its mean. The top side gets 40% of the period
+port registers within 30 ps of its mean. At the top, the ECO stage measures
+the port registers on the extracted layout before its repairs and after its
+last route, and pulls in any that come more than 23.9 ps (5% of the period
+less 10 ps) after the mean. The top side gets 40% of the period
 (271.3 ps) on slice inputs, and the slice side 40% on slice outputs, which
 leaves 386.9 ps after the 20 ps uncertainty for the other side.
 

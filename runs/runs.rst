@@ -446,6 +446,26 @@ their figures are marked so.
      - 0
      - see record
      - a384050
+   * - `top-32 <top_33.rst>`_
+     - ``kippen_hcb``
+     - final
+     - -55.9
+     - -150.7
+     - +7.6
+     - log not kept
+     - 0
+     - see record
+     - 7895648, port step of 36b208d
+   * - `top-33 <top_33.rst>`_
+     - ``kippen_hcb``
+     - final
+     - +8.0
+     - 0
+     - +7.3
+     - 4,857
+     - 0
+     - see record
+     - 36b208d
    * - `check-02 <check_02.rst>`_
      - both
      - detailed placement
