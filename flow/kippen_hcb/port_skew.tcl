@@ -5,7 +5,7 @@
 # only coarsely and knows nothing of ports: on top-31 the 17 write-back tuser and tlast registers
 # sat behind two clock gates, each of which drove one BUFx12f for 8 or 9 registers, and came
 # 38.9 ps late at the slow corner. These procedures measure the port registers on the routed
-# layout as the sign-off check does, with the arrival procedure of the port-budget helper that
+# layout as the sign-off check does, with the arrival procedure of the port-budget file that
 # the constraints source, and pull late ones in.
 
 # clock pins of the registers on paths from an input or to an output, in the current mode
