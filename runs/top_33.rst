@@ -186,3 +186,16 @@ the two IR items, whose ``tool:`` reason the run confirmed with the same
 figures, ``levels`` (the slice's report says OPEN) and the goals that the
 latency run does not print. The workload run gave 57.07 LLRs per cycle
 again. The run's figures replace top-31's in ``runs/signoff.csv``.
+
+A second whole run, started beside the landing checks' dry run to confirm
+the verdict without the row, was stopped by the machine's memory limit in
+its first half hour, as the README warns, and was not repeated.
+
+Landing checks and determinism
+------------------------------
+
+``.ci/run`` on a clean clone of 8f2accf with an empty HOME passed all 17
+steps in about 28 minutes. Its fresh build of both levels gave the same
+final netlists (``hcb_slice.v``, ``kippen_hcb.v``) and the same final
+summary of the top as the build that the sign-off runs above judged; the
+only commit between them changes a comment of the port-skew step.
